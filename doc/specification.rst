@@ -1,0 +1,511 @@
+.. ===========================================================================
+.. specification.rst: Ankogel-WARP block specification
+.. ===========================================================================
+
+=================================
+Ankogel-WARP block specification
+=================================
+
+1. Design
+=========
+
+Ankogel-WARP is the mesh-distortion warp engine of a surround-view and
+projector chip. It builds each display frame of up to 80 x 48 blocks of
+16 x 16 pixels (1280 x 768 in production) from four fisheye camera frames
+held in DRAM. Blocks are produced in raster order, and the pixels of a
+block in raster order. Every output pixel samples one or two camera frames
+through a bilinear filter and blends the two samples with a seam weight.
+
+The block is one flat level, top module ``warp``, on IHP SG13G2. It holds
+about 31,000 standard cells (estimate) and ten SRAM macros. The RTL is
+Verilog, and the flow is the project's own Yosys and OpenROAD Tcl.
+
+The design contains six units. The table gives each unit, its clock and its
+storage.
+
+=========================== =============== ============ ===========================================
+Unit                        Module          Clock        Storage
+=========================== =============== ============ ===========================================
+Register port               ``warp_regs``   clk_cfg      register file, shadow set on clk_mem
+Vertex engine               ``warp_vertex`` clk_mesh     two 256x48 macros (three mesh rows)
+Block setup, interpolator   ``warp_interp`` clk_pix      block terms for two blocks
+Fill arbiter, box fetch     ``warp_fetch``  clk_mem      mesh staging buffer, eight 256x32 macros
+Bilinear filter             ``warp_filter`` clk_mem      pipeline registers
+Seam blender, output port   ``warp_blend``  clk_pix, clk_mem  16-entry output FIFO
+=========================== =============== ============ ===========================================
+
+Clock generation and the reset sequencer are in ``warp_clocks``. SRAMs,
+clock gates, clock muxes and synchronizers sit behind the wrappers
+``sram_256x32``, ``sram_256x48``, ``clock_gate``, ``clock_mux``,
+``sync_2ff`` and ``reset_sync``.
+
+The only size parameter is ``VERTEX_MULTIPLIERS`` on ``warp`` (1 to 3,
+default 2). It sets the number of signed 32 x 18 multipliers that the
+vertex engine shares between its transform and reciprocal products. It
+changes the vertex engine's cycle count and area, never its results.
+
+2. Normal operation
+===================
+
+Software writes the frame, mesh and camera registers and the coefficients
+of every camera in use, and then writes 1 to CTRL.START. The register set
+is copied into a shadow set on clk_mem when the frame starts, so writes
+during a frame take effect at the next frame only. STATUS.BUSY is 1 from
+the copy until the last pixel of the frame has been accepted at the output
+port.
+
+The frame passes through the units in this order.
+
+1. The fill arbiter reads the mesh, row by row, over the fill port in bursts
+   of 8 beats into an 8-beat staging buffer. A mesh burst is requested only
+   when the staging buffer is empty and no mesh burst is outstanding.
+2. The vertex engine takes each vertex from the staging buffer, applies the
+   homography and divide of both named cameras (Section 5), and writes one
+   96-bit vertex record into row slot ``k mod 3`` of its row memory.
+3. Block setup reads the four corner vertices of a block, decides which
+   camera each slot uses, computes the box origin of each slot in use and
+   the interpolation terms (Section 6), and hands the boxes to box fetch.
+   Setup runs two blocks ahead of the interpolator.
+4. Box fetch reads a 20 x 20 pixel box of each camera in use into the
+   tile-cache half that the filter is not reading: 20 requests of 10 beats
+   each per camera.
+5. The interpolator steps through the block, one pixel per clk_pix cycle,
+   and produces both slots' box-relative coordinates and the seam weight.
+6. The filter reads one 2x2 footprint per clk_mem cycle, slot 0 in the first
+   clk_mem cycle of a clk_pix period and slot 1 in the second.
+7. The blender weights the two samples and writes the pixel into the output
+   FIFO, and the output port sends it.
+
+2.1 Throughput
+--------------
+
+The block sends one output pixel per clk_pix cycle, seam blocks included,
+when all of these hold:
+
+- ``out_ready`` is high whenever ``out_valid`` is high;
+- the fabric accepts one request per clk_mem cycle, returns the first beat of
+  each request at most 64 clk_mem cycles after accepting it, and returns one
+  beat per cycle after that;
+- the frame is at least 2 blocks wide.
+
+A seam block needs 400 beats, so the fill of a block ends at most
+64 + 8 + 400 + 6 = 478 clk_mem cycles after its half is freed, against the
+512 clk_mem cycles of a block. The 8 cycles are a mesh burst that may be in
+flight ahead of the box requests. Frames 1 block wide keep the same fill
+margin, and their vertex engine has 128 clk_mesh cycles for two vertices,
+so they are expected to reach the same rate; the sustained 1 x 8 run
+measures it, but the rate is not guaranteed. A 1280 x 768 frame of 983,040
+pixels then takes 14.4 ms of the 16.7 ms frame time.
+
+The throughput figure is the number of clk_pix cycles from the first to the
+last output beat of a frame, plus one, divided by the number of pixels.
+
+3. Data formats
+===============
+
+3.1 Pixels
+----------
+
+A pixel is 10-bit YUV 4:4:4 in a 32-bit word. Camera frames in DRAM, the
+tile cache and the output port use the same layout. Bits 31 and 30 are
+ignored in DRAM and are 0 in the cache.
+
+========= ========
+Bits      Field
+========= ========
+29:20     Y
+19:10     U
+9:0       V
+========= ========
+
+A camera frame is a raster of such words, row ``y`` at
+``CAM_BASE + y * CAM_STRIDE`` and pixel ``x`` at byte offset ``4 * x``. A
+64-bit fill beat carries the pixels at an even x in bits 31:0 and x + 1 in
+bits 63:32.
+
+3.2 Mesh vertex
+---------------
+
+The mesh has ``(WIDTH + 1) x (HEIGHT + 1)`` vertices, one per 16 output
+pixels in each direction. Row ``k`` starts at ``MESH_BASE + k * MESH_STRIDE``
+and holds its vertices in order, 16 bytes each, as two 64-bit beats. The
+table gives the fields.
+
+====== ======= ============== ================================================
+Beat   Bits    Field          Meaning
+====== ======= ============== ================================================
+0      15:0    ``u0``         slot 0 plane x, signed, 4 fraction bits
+0      31:16   ``v0``         slot 0 plane y, signed, 4 fraction bits
+0      47:32   ``u1``         slot 1 plane x
+0      63:48   ``v1``         slot 1 plane y
+1      1:0     ``cam0``       camera of slot 0
+1      3:2     ``cam1``       camera of slot 1
+1      12:4    ``weight``     weight of slot 0, 0 to 256 for 0 to 1.0
+1      63:13   reserved       ignored
+====== ======= ============== ================================================
+
+A weight field above 256 is read as 256. Slot 1 has weight ``256 - weight``.
+
+A row is fetched as ``ceil((WIDTH + 1) / 4)`` bursts of 8 beats, so the
+mesh memory must hold that many whole bursts per row. Vertices beyond
+column ``WIDTH`` in the last burst are read and discarded.
+
+3.3 Vertex record
+-----------------
+
+The vertex engine writes one 96-bit record per vertex into its row memory.
+Row slot ``k mod 3`` holds row ``k`` at words ``81 * (k mod 3)`` to
+``81 * (k mod 3) + WIDTH``. Coordinates are unsigned 12.4 camera pixel
+positions (0 to 4095.9375).
+
+======= ============ ===========================================
+Bits    Field        Meaning
+======= ============ ===========================================
+15:0    ``x0``       slot 0 camera x, 12.4
+31:16   ``y0``       slot 0 camera y, 12.4
+47:32   ``x1``       slot 1 camera x, 12.4
+63:48   ``y1``       slot 1 camera y, 12.4
+65:64   ``cam0``     camera of slot 0
+67:66   ``cam1``     camera of slot 1
+76:68   ``weight``   weight of slot 0, 0 to 256
+95:77   zero
+======= ============ ===========================================
+
+4. Register port and registers
+==============================
+
+The register port, its handshake and every register are specified in the
+interface specification (``doc/interface.rst``). The shadow set holds every
+register of Sections 3 to 5 of that document.
+
+5. Vertex transform
+===================
+
+Each slot of a vertex names a camera ``c`` whose coefficients
+``H0`` to ``H8`` (signed 32-bit registers) form the homography from the
+mesh plane to camera pixels. With ``u`` and ``v`` the signed 16-bit plane
+coordinates in 1/16 units, the engine forms, exactly, as signed integers:
+
+::
+
+   X = H0 * u + H1 * v + 16 * H2
+   Y = H3 * u + H4 * v + 16 * H5
+   Z = H6 * u + H7 * v + 16 * H8
+
+Each product is 48 bits and each sum fits in 51 bits. The camera position
+is ``x = X / Z``, ``y = Y / Z`` pixels. It is computed through a reciprocal,
+exactly as follows, so that the RTL and the reference model agree bit for
+bit.
+
+1. If ``Z <= 0``, the slot is invalid. Both coordinates are 0 and
+   STATUS.VERTEX_ERR is set.
+2. ``n`` is the bit length of ``Z`` (the position of its leading one plus
+   one) and ``k = n - 17``. ``Zn = Z >> k`` when ``k >= 0``, else
+   ``Zn = Z << -k``. ``Zn`` lies in ``[2^16, 2^17)``.
+3. ``Xs = X >> k`` and ``Ys = Y >> k`` (arithmetic shifts, or left shifts
+   by ``-k``), each then saturated to the signed 32-bit range.
+4. ``R = floor((2^33 - 1) / Zn)``. ``R`` lies in ``(2^16, 2^17)`` and is
+   computed by a restoring division, one quotient bit per clk_mesh cycle.
+5. ``x = (Xs * R + 2^28) >> 29`` and ``y = (Ys * R + 2^28) >> 29``,
+   arithmetic shifts of the signed 49-bit products.
+6. Each of ``x`` and ``y`` is saturated to 0 to 65535 (12.4). A saturation
+   sets STATUS.VERTEX_ERR.
+
+The result is within one 1/16 pixel of ``16 * X / Z`` for positions inside
+the range. Both slots of every vertex are transformed, whatever their
+weights, so STATUS.VERTEX_ERR reports a fault in either slot.
+
+The engine has ``WIDTH`` blocks of time, ``WIDTH x 128`` clk_mesh cycles,
+for the ``WIDTH + 1`` vertices of a row, and uses at most 80 clk_mesh
+cycles per vertex with one multiplier.
+
+6. Block setup and interpolation
+================================
+
+6.1 Corners and slots
+---------------------
+
+Block ``(r, c)`` (block row ``r``, column ``c``) has the corners
+``P00 = V(r, c)``, ``P01 = V(r, c + 1)``, ``P10 = V(r + 1, c)`` and
+``P11 = V(r + 1, c + 1)``, where ``V(k, j)`` is vertex ``j`` of mesh row
+``k``. ``P01`` lies to the right and ``P10`` below.
+
+A slot is in use when its weight is above zero at one or more corners. A slot
+in use must name the same camera at all four corners. Setup takes the slot's
+camera from ``P00``, and a corner that names another camera sets
+STATUS.CAMERA_ERR; the block is then produced from ``P00``'s camera with
+the corners' positions as they are. A slot not in use is neither fetched
+nor filtered into the result. A block with both slots in use is a seam
+block.
+
+Note that a vertex on the boundary between a seam block and a single-camera
+block serves both, so the mesh must name the single-camera block's camera
+in the same slot at all four of its corners, with zero weight in the other
+slot. A mesh that gives such a block camera 1 in slot 0 at one edge and
+camera 0 in slot 0 at the other sets STATUS.CAMERA_ERR.
+
+6.2 Box origin
+--------------
+
+For each slot in use, with ``xmin`` and ``ymin`` the smallest corner
+coordinates of the slot (12.4) and ``W``, ``Hc`` the camera's size:
+
+::
+
+   ox = min((xmin >> 4) & ~1, W - 20)
+   oy = min(ymin >> 4, Hc - 20)
+
+``W`` must be even and both sizes at least 20, so the 20 x 20 box lies inside
+the camera frame and starts at an even column.
+
+6.3 Interpolation
+-----------------
+
+For each of the five quantities ``x0``, ``y0``, ``x1``, ``y1`` and
+``weight``, with corner values ``Q00``, ``Q01``, ``Q10`` and ``Q11`` (in
+1/16 pixel for coordinates, in 1/256 for the weight), setup forms
+
+::
+
+   A = Q00
+   B = Q01 - Q00
+   C = Q10 - Q00
+   D = Q11 - Q10 - Q01 + Q00
+
+and the pixel at column ``i`` and row ``j`` of the block (0 to 15) has
+
+::
+
+   V(i, j) = 256 * A + 16 * B * i + 16 * C * j + D * i * j
+   Q(i, j) = (V(i, j) + 128) >> 8
+
+``V`` is the exact bilinear interpolation with 12 fraction bits, so
+``Q`` is within 1/32 pixel of it and lies inside the range of the four
+corners. The interpolator reaches ``V`` by steps: the row start adds
+``16 * C`` per row, the column step starts at ``16 * B`` and adds ``D`` per
+row, and each pixel adds the column step. Every term fits in 25 signed bits.
+
+6.4 Box-relative coordinates and clamp
+--------------------------------------
+
+For each slot in use, the box-relative coordinates in 1/16 pixel are
+``rx = x - 16 * ox`` and ``ry = y - 16 * oy``. Each is clamped to 0 to 304
+(19.0 pixels), and a clamp of either sets STATUS.CLAMP. The footprint is
+
+::
+
+   ix = min(rx >> 4, 18)     fx = rx - 16 * ix     (0 to 16)
+   iy = min(ry >> 4, 18)     fy = ry - 16 * iy     (0 to 16)
+
+so a relative coordinate of exactly 19.0 reads column 19 with weight 16/16
+and is not a clamp.
+
+7. Tile cache and filter
+========================
+
+7.1 Cache layout
+----------------
+
+The cache has two halves, each of four banks, one 256x32 macro per bank.
+Bank ``2 * (ry & 1) + (rx & 1)`` holds the pixels whose box-relative row
+and column have those parities. Block ``n`` uses half ``n mod 2``. Slot
+``s`` of a block occupies words ``128 * s`` to ``128 * s + 99`` of each
+bank of its half, the pixel at box row ``ry`` and column ``rx`` (0 to 19)
+at word
+
+::
+
+   128 * s + 10 * (ry >> 1) + (rx >> 1)
+
+A fill beat for box row ``ry`` and columns ``rx`` and ``rx + 1`` writes
+both x-parity banks of that row's y parity at the same word.
+
+7.2 Filter arithmetic
+---------------------
+
+With ``p00``, ``p01``, ``p10`` and ``p11`` the pixels at
+``(ix, iy)``, ``(ix + 1, iy)``, ``(ix, iy + 1)`` and ``(ix + 1, iy + 1)``,
+each channel is filtered as
+
+::
+
+   h0 = p00 * (16 - fx) + p01 * fx
+   h1 = p10 * (16 - fx) + p11 * fx
+   sample = (h0 * (16 - fy) + h1 * fy + 128) >> 8
+
+The footprint always holds one pixel of each bank.
+
+7.3 Blend
+---------
+
+With ``w`` the interpolated slot 0 weight (0 to 256) and ``s0`` and ``s1``
+the two samples, each channel of the output pixel is
+
+::
+
+   out = (s0 * w + s1 * (256 - w) + 128) >> 8
+
+A slot not in use contributes 0 in place of its sample. Its weight is 0 at
+every pixel by Section 6.1 and 6.3, so this changes no result and keeps
+stale cache words out of the datapath.
+
+8. Pipeline and latency
+=======================
+
+The table gives the clk_mem pipeline of one pixel. Edge 0 is the clk_pix
+edge that launches the interpolator's output register, and edges count
+clk_mem rising edges.
+
+====== ======== =====================================================
+Slot 0 Slot 1   Stage
+====== ======== =====================================================
+1      2        SRAMs latch the bank addresses
+2      3        capture registers take ``A_DOUT`` at the macro pins
+3      4        crossbar by parity and horizontal interpolation
+4      5        vertical interpolation and rounding
+6      6        the blender captures both samples on clk_pix
+====== ======== =====================================================
+
+The sample latency is 6 clk_mem cycles, against the limit of 7. The
+pipeline never stalls. The interpolator issues a pixel only when the output
+FIFO has room for every pixel in flight and the half of the block has been
+filled. The filter frees a half in the clk_mem cycle after the SRAMs latch
+the last footprint of its block.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+The table gives the clocks. Setup uncertainty is 3% of each period.
+
+========= ============================ ========== =========================
+Clock     Source                       Period     Uncertainty setup / hold
+========= ============================ ========== =========================
+clk_mem   port ``clk_mem``, master     7.326 ns   0.2198 / 0.050 ns
+clk_pix   divide by 2 of clk_mem       14.652 ns  0.4396 / 0.050 ns
+clk_mesh  divide by 4 of clk_mem       29.304 ns  0.8792 / 0.050 ns
+clk_cfg   port ``clk_cfg``, async      25.000 ns  0.7500 / 0.050 ns
+clk_scan  port ``clk_scan``, shift     40.000 ns  1.2000 / 0.050 ns
+========= ============================ ========== =========================
+
+``warp_clocks`` holds a clock mux per domain, selecting ``clk_scan`` when
+``scan_mode`` is 1, and the two divider flops. The clk_pix flop toggles on
+every clk_mem edge. The clk_mesh flop toggles on the clk_mem edges at which
+the clk_pix flop rises, so every clk_mesh rising edge coincides with a
+clk_pix rising edge. The divided clocks are defined on their muxes' outputs.
+
+Paths among clk_mem, clk_pix and clk_mesh are timed from the divider
+relationship, with no false path, clock group or multicycle path among them.
+Every crossing to and from clk_cfg passes a synchronizer or a qualified
+register bounded by ``set_max_delay`` of at most 7.0 ns.
+
+9.2 Resets
+----------
+
+``rst_mem_n`` resets the ratio-clock family and ``rst_cfg_n`` the register
+port. Both are active low, asserted asynchronously and released through
+synchronizers. The interface specification gives what each does alone, its
+minimum length and its exit time.
+
+The release of ``rst_mem_n`` passes a two-flop clk_mem synchronizer, which
+releases the divider flops. A clk_mem sequencer then releases the clk_mem,
+clk_pix and clk_mesh logic on the same clk_mem edge, the one on which both
+divided clocks rise, so the first clk_mem cycle after release is slot 0 of
+a clk_pix period. In shift mode each ``reset_sync`` output is replaced by its
+reset pin, so shifting through a synchronizer never resets a domain.
+
+9.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_mode`` and
+``scan_en`` are 1, every domain runs on clk_scan and the dividers are
+bypassed. Eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) are
+stitched by location after placement, and the RTL ties ``scan_out`` low.
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+
+10. Unit boundaries
+===================
+
+The table lists the signals between units. Each is driven by a register in
+its source clock, except where noted. Shadow registers change only at frame
+start, while every unit is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Clock
+     - Meaning
+   * - ``frame_run``
+     - regs to all
+     - clk_mem
+     - high from the shadow copy until the last output beat is accepted; a
+       unit starts its frame on the rising edge seen in its own clock
+   * - ``sh_*``
+     - regs to all
+     - clk_mem
+     - shadow set (Section 3 to 5 of the interface specification)
+   * - ``frame_done``
+     - blend to regs
+     - clk_mem
+     - one-cycle pulse when the end-of-frame beat is accepted
+   * - ``err_clamp``, ``err_camera``
+     - interp to regs
+     - clk_pix
+     - one-cycle pulses that set the sticky flags
+   * - ``err_vertex``
+     - vertex to regs
+     - clk_mesh
+     - one-cycle pulse
+   * - ``err_fill``
+     - fetch to regs
+     - clk_mem
+     - one-cycle pulse
+   * - ``mesh_ready``, ``mesh_beat[63:0]``
+     - fetch to vertex
+     - clk_mem
+     - the staging buffer holds a whole burst; ``mesh_beat`` is the beat
+       that ``mesh_index`` selects (a multiplexer after the registers)
+   * - ``mesh_index[2:0]``, ``mesh_taken``
+     - vertex to fetch
+     - clk_mesh
+     - beat select, and a toggle when the burst has been used
+   * - ``box_req``
+     - interp to fetch
+     - clk_pix
+     - toggle: a box descriptor for the next block is posted
+   * - ``box_used[1:0]``, ``box_cam0/1[1:0]``, ``box_ox0/1[11:0]``, ``box_oy0/1[11:0]``
+     - interp to fetch
+     - clk_pix
+     - held from the toggle until ``box_ack``
+   * - ``box_ack``
+     - fetch to interp
+     - clk_mem
+     - toggle: descriptor taken, its fill started
+   * - ``half_full[1:0]``
+     - fetch to interp
+     - clk_mem
+     - the half holds a whole block
+   * - ``half_free[1:0]``
+     - filter to fetch
+     - clk_mem
+     - one-cycle pulse after the last read of a half
+   * - ``pix_valid``, ``pix_half``, ``pix_last``, ``pix_ix/fx/iy/fy0``, ``..1`` (5 bits each)
+     - interp to filter
+     - clk_pix
+     - the interpolator's output register
+   * - ``pix_weight[8:0]``, ``pix_used[1:0]``, ``pix_sof/eob/eof``
+     - interp to blend
+     - clk_pix
+     - same register, for the blender
+   * - ``sample0[29:0]``, ``sample1[29:0]``
+     - filter to blend
+     - clk_mem
+     - slot samples, captured by the blender at clk_pix edge 3
+   * - ``issue_ok``
+     - blend to interp
+     - clk_pix
+     - the FIFO has room for one more pixel beyond those in flight
