@@ -230,17 +230,19 @@ each clears what it clears alone.
 
 Each reset must stay low for at least 50 ns, two clk_cfg cycles and
 about seven clk_mem cycles, so that every synchronizer of either clock is
-held through two of its edges. The table gives the exit times, counted from
-the rising edge of the reset.
+held through two of its edges. The table gives the exit times, counted in
+rising edges of each clock after the rising edge of the reset. A reset that
+rises within a flop's setup time of an edge exits one edge later.
 
 =============== ====================================================================
 Reset           Exit
 =============== ====================================================================
 ``rst_cfg_n``   ``cfg_req`` is sampled from the third clk_cfg rising edge; a request
                 raised earlier is held until then
-``rst_mem_n``   the video units run from the seventh clk_mem rising edge at most;
-                requests start after 64 cycles of ``fill_rsp_valid`` low; a START
-                write is accepted from the fourth clk_cfg rising edge
+``rst_mem_n``   the dividers are released on the second clk_mem rising edge and the
+                video units on the third, where both divided clocks rise; requests
+                start after 64 cycles of ``fill_rsp_valid`` low; a START write takes
+                effect from the third clk_cfg rising edge
 =============== ====================================================================
 
 A request raised in the first cycle after either reset ends is completed,
