@@ -34,4 +34,173 @@ module warp_filter (
     output     [29:0]  sample1
 );
 
+    // -------------------------------------------------------------------------
+    // Bank addresses, slot 0 in the first clk_mem cycle and slot 1 in the second
+    // -------------------------------------------------------------------------
+    wire [4:0] ix = mem_slot ? pix_ix1 : pix_ix0;
+    wire [4:0] fx = mem_slot ? pix_fx1 : pix_fx0;
+    wire [4:0] iy = mem_slot ? pix_iy1 : pix_iy0;
+    wire [4:0] fy = mem_slot ? pix_fy1 : pix_fy0;
+
+    // even banks take iy or iy + 1, whichever is even, and likewise ix
+    wire [3:0] row_even = iy[4:1] + {3'b000, iy[0]};
+    wire [3:0] row_odd  = iy[4:1];
+    wire [3:0] col_even = ix[4:1] + {3'b000, ix[0]};
+    wire [3:0] col_odd  = ix[4:1];
+
+    // ten words per pair of box rows
+    wire [6:0] line_even = {row_even, 3'b000} + {2'b00, row_even, 1'b0};
+    wire [6:0] line_odd  = {row_odd, 3'b000} + {2'b00, row_odd, 1'b0};
+
+    // unused slots are not read
+    assign cache_rd_en          = pix_valid && pix_used[mem_slot];
+    assign cache_rd_half        = pix_half;
+    assign cache_rd_addr[7:0]   = {mem_slot, line_even + {3'b000, col_even}};
+    assign cache_rd_addr[15:8]  = {mem_slot, line_even + {3'b000, col_odd}};
+    assign cache_rd_addr[23:16] = {mem_slot, line_odd + {3'b000, col_even}};
+    assign cache_rd_addr[31:24] = {mem_slot, line_odd + {3'b000, col_odd}};
+
+    // -------------------------------------------------------------------------
+    // Half release
+    // -------------------------------------------------------------------------
+    // Pulse after the slot 1 cycle of the last pixel, read or not, so that a
+    // block with one slot frees its half at the same point as a seam block.
+    reg  [1:0] half_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_done <= 2'b00;
+        end else begin
+            half_done[0] <= pix_valid && pix_last && mem_slot && !pix_half;
+            half_done[1] <= pix_valid && pix_last && mem_slot && pix_half;
+        end
+    end
+
+    assign half_free = half_done;
+
+    // -------------------------------------------------------------------------
+    // Footprint pipeline
+    // -------------------------------------------------------------------------
+    // address latched by the SRAMs
+    reg        latch_read;
+    reg        latch_slot;
+    reg        latch_half;
+    reg        latch_x_odd;
+    reg        latch_y_odd;
+    reg  [4:0] latch_fx;
+    reg  [4:0] latch_fy;
+
+    // words in the capture registers
+    reg        capture_read;
+    reg        capture_slot;
+    reg        capture_half;
+    reg        capture_x_odd;
+    reg        capture_y_odd;
+    reg  [4:0] capture_fx;
+    reg  [4:0] capture_fx_rest;
+    reg  [4:0] capture_fy;
+
+    // horizontal results
+    reg        row_read;
+    reg        row_slot;
+    reg  [4:0] row_fy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            latch_read   <= 1'b0;
+            capture_read <= 1'b0;
+            row_read     <= 1'b0;
+        end else begin
+            latch_read   <= cache_rd_en;
+            capture_read <= latch_read;
+            row_read     <= capture_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        latch_slot      <= mem_slot;
+        latch_half      <= pix_half;
+        latch_x_odd     <= ix[0];
+        latch_y_odd     <= iy[0];
+        latch_fx        <= fx;
+        latch_fy        <= fy;
+
+        capture_slot    <= latch_slot;
+        capture_half    <= latch_half;
+        capture_x_odd   <= latch_x_odd;
+        capture_y_odd   <= latch_y_odd;
+        capture_fx      <= latch_fx;
+        capture_fx_rest <= 5'd16 - latch_fx;
+        capture_fy      <= latch_fy;
+
+        row_slot        <= capture_slot;
+        row_fy          <= capture_fy;
+    end
+
+    // -------------------------------------------------------------------------
+    // Crossbar by parity
+    // -------------------------------------------------------------------------
+    wire [127:0] words = capture_half ? cache_rd_q[255:128] : cache_rd_q[127:0];
+
+    wire [1:0] bank00 = {capture_y_odd, capture_x_odd};
+    wire [1:0] bank01 = {capture_y_odd, !capture_x_odd};
+    wire [1:0] bank10 = {!capture_y_odd, capture_x_odd};
+    wire [1:0] bank11 = {!capture_y_odd, !capture_x_odd};
+
+    wire [29:0] p00 = words[32 * bank00 +: 30];
+    wire [29:0] p01 = words[32 * bank01 +: 30];
+    wire [29:0] p10 = words[32 * bank10 +: 30];
+    wire [29:0] p11 = words[32 * bank11 +: 30];
+
+    // -------------------------------------------------------------------------
+    // Bilinear filter per channel (Y, U, V)
+    // -------------------------------------------------------------------------
+    wire [29:0] filtered;
+
+    genvar c;
+
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : channel
+            // Horizontal as two products. This is shallower than the difference
+            // form, which matters here behind the crossbar.
+            wire [13:0] near_x   = {9'd0, capture_fx_rest};
+            wire [13:0] far_x    = {9'd0, capture_fx};
+            wire [13:0] top      = {4'd0, p00[10 * c +: 10]} * near_x + {4'd0, p01[10 * c +: 10]} * far_x;
+            wire [13:0] bottom   = {4'd0, p10[10 * c +: 10]} * near_x + {4'd0, p11[10 * c +: 10]} * far_x;
+            reg  [13:0] row_top;
+            reg  [13:0] row_bottom;
+
+            always @(posedge clk) begin
+                row_top    <= top;
+                row_bottom <= bottom;
+            end
+
+            // Vertical and rounding as 16 * top + (bottom - top) * fy. The
+            // difference may wrap, which is exact modulo 2^18 since the
+            // result is below 2^18.
+            wire [17:0] step_y = {4'd0, row_bottom} - {4'd0, row_top};
+            wire [17:0] far_y  = {13'd0, row_fy};
+            wire [17:0] sum    = {row_top, 4'd0} + step_y * far_y + 18'd128;
+            wire [7:0]  unused_fraction = sum[7:0];
+
+            assign filtered[10 * c +: 10] = sum[17:8];
+        end
+    endgenerate
+
+    // -------------------------------------------------------------------------
+    // Samples, each held for the blender's capture edge
+    // -------------------------------------------------------------------------
+    reg  [29:0] slot0_sample;
+    reg  [29:0] slot1_sample;
+
+    always @(posedge clk) begin
+        if (row_read && !row_slot)
+            slot0_sample <= filtered;
+        if (row_read && row_slot)
+            slot1_sample <= filtered;
+    end
+
+    assign sample0 = slot0_sample;
+    assign sample1 = slot1_sample;
+
 endmodule
