@@ -484,10 +484,37 @@ module warp_vertex #(
     integer     writer;
     integer     tester;
 
+    reg         write_x;
+    reg         write_y;
+    reg  [15:0] position_x;
+    reg  [15:0] position_y;
+
+    always @* begin
+        write_x    = 1'b0;
+        write_y    = 1'b0;
+        position_x = 16'd0;
+        position_y = 16'd0;
+        for (writer = 0; writer < MULTIPLIERS; writer = writer + 1) begin
+            if (unit_r_write[writer] && unit_y[writer]) begin
+                write_y    = 1'b1;
+                position_y = unit_position[writer];
+            end
+            if (unit_r_write[writer] && !unit_y[writer]) begin
+                write_x    = 1'b1;
+                position_x = unit_position[writer];
+            end
+        end
+    end
+
     always @(posedge mesh_clk) begin
-        for (writer = 0; writer < MULTIPLIERS; writer = writer + 1)
-            if (unit_r_write[writer])
-                positions[32 * ex_slot + 16 * unit_y[writer] +: 16] <= unit_position[writer];
+        if (write_x && !ex_slot)
+            positions[15:0] <= position_x;
+        if (write_y && !ex_slot)
+            positions[31:16] <= position_y;
+        if (write_x && ex_slot)
+            positions[47:32] <= position_x;
+        if (write_y && ex_slot)
+            positions[63:48] <= position_y;
     end
 
     always @* begin
@@ -523,10 +550,12 @@ module warp_vertex #(
     // Row memory
     // -------------------------------------------------------------------------
     // The macros run on clk_pix. A write is set up in the first clk_pix cycle
-    // of a clk_mesh period and lands on the next clk_mesh edge, with its data
-    // straight from the clk_mesh registers. A read is set up in the second
-    // cycle, lands on the middle edge and is captured at the following edge.
-    wire [95:0] record = {19'd0, weight, cam1, cam0, positions};
+    // of a clk_mesh period and lands on the next clk_mesh edge. Its data is
+    // copied into clk_pix registers on the middle edge, because the clk_mesh
+    // registers can change on the edge where the macros latch it. A read is
+    // set up in the second cycle, lands on the middle edge and is captured at
+    // the following edge.
+    wire [76:0] record = {weight, cam1, cam0, positions};
     wire [47:0] rd_low;
     wire [47:0] rd_high;
     wire [18:0] unused_zero = rd_high[47:29];
@@ -534,6 +563,7 @@ module warp_vertex #(
     reg         ram_read;
     reg         ram_write;
     reg  [7:0]  ram_addr;
+    reg  [76:0] ram_data;
     reg         read_issued;
 
     always @(posedge pix_clk or negedge pix_rst_n) begin
@@ -553,6 +583,9 @@ module warp_vertex #(
     always @(posedge pix_clk) begin
         ram_addr <= pix_slot ? row_rd_addr : write_addr;
 
+        if (!pix_slot && write_valid)
+            ram_data <= record;
+
         if (read_issued)
             row_rd_data <= {rd_high[28:0], rd_low};
     end
@@ -562,7 +595,7 @@ module warp_vertex #(
         .rd_en   (ram_read),
         .wr_en   (ram_write),
         .addr    (ram_addr),
-        .wr_data (record[47:0]),
+        .wr_data (ram_data[47:0]),
         .rd_data (rd_low)
     );
 
@@ -571,7 +604,7 @@ module warp_vertex #(
         .rd_en   (ram_read),
         .wr_en   (ram_write),
         .addr    (ram_addr),
-        .wr_data (record[95:48]),
+        .wr_data ({19'd0, ram_data[76:48]}),
         .rd_data (rd_high)
     );
 

@@ -318,6 +318,10 @@ module warp_tb;
         repeat (cycles) @(posedge clk_mem);
     endtask
 
+    task automatic wait_cfg_edges(input int edges);
+        repeat (edges) @(posedge clk_cfg);
+    endtask
+
     // =========================================================================
     // Cases
     // =========================================================================
@@ -824,6 +828,29 @@ module warp_tb;
             error($sformatf("FRAME reads %08h after rst_cfg_n", value));
         finish_frame("reset_cfg mid-frame");
 
+        // read held through rst_cfg_n, served at the exit time
+        begin
+            int edges_after = 0;
+
+            fork
+                cfg_access(1'b0, ID, 32'd0, value, 1'b0, 1'b0);
+                begin
+                    @(posedge clk_cfg);
+                    #1;
+                    pulse_cfg_reset();
+                    while (!cfg_ack) begin
+                        @(posedge clk_cfg);
+                        edges_after++;
+                        #1;
+                    end
+                end
+            join
+            if (value != ID_VALUE)
+                error($sformatf("ID reads %08h after a read held through rst_cfg_n", value));
+            if (edges_after != 5)
+                error($sformatf("cfg_ack rose on clk_cfg edge %0d after rst_cfg_n, not 5", edges_after));
+        end
+
         // rst_cfg_n at each ns across a START handshake
         for (int offset = 0; offset <= sweep_ns; offset++) begin
             arm_frame();
@@ -1185,11 +1212,13 @@ module warp_tb;
         #5;
         rst_mem_n = 1'b0;
         rst_cfg_n = 1'b0;
-        #5;
+        // Port checks start once both clocks have ticked in reset, because a
+        // random start state only clears on the first clock edge.
+        wait_cfg_edges(2);
         fabric.checks_armed = 1;
         sink.checks_armed   = 1;
         cfg_checks_armed    = 1;
-        #100;
+        #50;
         rst_mem_n = 1'b1;
         rst_cfg_n = 1'b1;
         wait_mem_cycles(100);
