@@ -361,12 +361,15 @@ Slot 0 Slot 1   Stage
 ====== ======== =====================================================
 1      2        SRAMs latch the bank addresses
 2      3        capture registers take ``A_DOUT`` at the macro pins
-3      4        crossbar by parity and horizontal interpolation
-4      5        vertical interpolation and rounding
+3      4        half select and crossbar by parity
+4      5        horizontal interpolation
+5      6        vertical interpolation and rounding
 6      6        the blender captures both samples on clk_pix
 ====== ======== =====================================================
 
-The sample latency is 6 clk_mem cycles, against the limit of 7. The
+Slot 0's sample is registered at edge 5 and held to edge 6. Slot 1's
+vertical stage ends in the blender's clk_pix register at edge 6. The sample
+latency is 6 clk_mem cycles, against the limit of 7. The
 pipeline never stalls. The interpolator issues a pixel only when the output
 FIFO has room for every pixel in flight and the half of the block has been
 filled. The filter frees a half in the clk_mem cycle after the SRAMs latch

@@ -100,6 +100,13 @@ module warp_filter (
     reg  [4:0] capture_fx_rest;
     reg  [4:0] capture_fy;
 
+    // footprint after the crossbar
+    reg        cross_read;
+    reg        cross_slot;
+    reg  [4:0] cross_fx;
+    reg  [4:0] cross_fx_rest;
+    reg  [4:0] cross_fy;
+
     // horizontal results
     reg        row_read;
     reg        row_slot;
@@ -109,11 +116,13 @@ module warp_filter (
         if (!rst_n) begin
             latch_read   <= 1'b0;
             capture_read <= 1'b0;
+            cross_read   <= 1'b0;
             row_read     <= 1'b0;
         end else begin
             latch_read   <= cache_rd_en;
             capture_read <= latch_read;
-            row_read     <= capture_read;
+            cross_read   <= capture_read;
+            row_read     <= cross_read;
         end
     end
 
@@ -133,8 +142,13 @@ module warp_filter (
         capture_fx_rest <= 5'd16 - latch_fx;
         capture_fy      <= latch_fy;
 
-        row_slot        <= capture_slot;
-        row_fy          <= capture_fy;
+        cross_slot      <= capture_slot;
+        cross_fx        <= capture_fx;
+        cross_fx_rest   <= capture_fx_rest;
+        cross_fy        <= capture_fy;
+
+        row_slot        <= cross_slot;
+        row_fy          <= cross_fy;
     end
 
     // -------------------------------------------------------------------------
@@ -147,10 +161,19 @@ module warp_filter (
     wire [1:0] bank10 = {!capture_y_odd, capture_x_odd};
     wire [1:0] bank11 = {!capture_y_odd, !capture_x_odd};
 
-    wire [29:0] p00 = words[32 * bank00 +: 30];
-    wire [29:0] p01 = words[32 * bank01 +: 30];
-    wire [29:0] p10 = words[32 * bank10 +: 30];
-    wire [29:0] p11 = words[32 * bank11 +: 30];
+    reg  [29:0] p00;
+    reg  [29:0] p01;
+    reg  [29:0] p10;
+    reg  [29:0] p11;
+
+    always @(posedge clk) begin
+        if (capture_read) begin
+            p00 <= words[32 * bank00 +: 30];
+            p01 <= words[32 * bank01 +: 30];
+            p10 <= words[32 * bank10 +: 30];
+            p11 <= words[32 * bank11 +: 30];
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Bilinear filter per channel (Y, U, V)
@@ -161,10 +184,9 @@ module warp_filter (
 
     generate
         for (c = 0; c < 3; c = c + 1) begin : channel
-            // Horizontal as two products. This is shallower than the difference
-            // form, which matters here behind the crossbar.
-            wire [13:0] near_x   = {9'd0, capture_fx_rest};
-            wire [13:0] far_x    = {9'd0, capture_fx};
+            // horizontal as two products
+            wire [13:0] near_x   = {9'd0, cross_fx_rest};
+            wire [13:0] far_x    = {9'd0, cross_fx};
             wire [13:0] top      = {4'd0, p00[10 * c +: 10]} * near_x + {4'd0, p01[10 * c +: 10]} * far_x;
             wire [13:0] bottom   = {4'd0, p10[10 * c +: 10]} * near_x + {4'd0, p11[10 * c +: 10]} * far_x;
             reg  [13:0] row_top;
@@ -188,19 +210,20 @@ module warp_filter (
     endgenerate
 
     // -------------------------------------------------------------------------
-    // Samples, each held for the blender's capture edge
+    // Samples for the blender's capture edge
     // -------------------------------------------------------------------------
+    // Slot 0 is held in a register from edge 5. Slot 1 leaves the vertical
+    // stage without a register, because the blender's own clk_pix register
+    // at edge 6 closes that stage; a clk_mem register there would cost the
+    // cycle that the crossbar now has to itself.
     reg  [29:0] slot0_sample;
-    reg  [29:0] slot1_sample;
 
     always @(posedge clk) begin
         if (row_read && !row_slot)
             slot0_sample <= filtered;
-        if (row_read && row_slot)
-            slot1_sample <= filtered;
     end
 
     assign sample0 = slot0_sample;
-    assign sample1 = slot1_sample;
+    assign sample1 = filtered;
 
 endmodule
