@@ -2,9 +2,9 @@
 .. model.rst: reference model and test cases
 .. ===========================================================================
 
-=====================================
+======================================
 Ankogel-WARP reference model and cases
-=====================================
+======================================
 
 1. Design
 =========
@@ -26,7 +26,7 @@ File                      Content
 ``model/warp_model.py``   the model, and a check of case folders against it
 ``model/make_cases.py``   the generator of ``tests/cases``
 ``model/check_interp.py`` the interpolator check against exact bilinear values
-``model/test_model.py``   directed unit checks against hand-computed values
+``model/test_model.py``   directed unit checks and the ``depth`` coverage check
 ========================= =====================================================
 
 The commands below are run from the top of the repository. Each exits
@@ -137,6 +137,7 @@ Case           Blocks    Seam blocks                  STATUS      Purpose
 ``seam_edge``  5 x 2     (0..1, 1) (0..1, 2)          0x00        seam columns beside single-camera columns
 ``random``     3 x 3     (0,1) (0,2) (1,2) (2,0)      0x00        random legal mesh and homographies, four cameras
 ``saturate``   1 x 48    none                         0x00        shadow saturation and bits outside the fields
+``depth``      8 x 5     (0,0..7) (2,0..7) (4,0..7)   0x00        Z of every bit length from 1 to 46, four cameras
 ============== ========= ============================ =========== =========================================================
 
 In ``clamp``, block (0,0) is a seam block whose slot 0 footprint runs from
@@ -166,6 +167,22 @@ In ``saturate``, FRAME is written with WIDTH 0 and HEIGHT 63, camera 0 with
 width 0 and camera 1 with size 0, and the address and stride registers have
 every bit outside their fields set. The frame is therefore 1 x 48 blocks from
 a 20-pixel-wide camera.
+
+In ``depth``, every bit length of ``Z`` from 1 to 46 occurs in a slot in
+use, so every shift of the block specification, Section 5, step 2, is taken
+from ``k = -16`` to ``k = 29``. Camera ``c`` has ``Z = S * -u`` with ``S``
+equal to 1, 2^12, 2^24 and 2^30, and ``-u`` doubles from one mesh column to
+the next, so each camera covers twelve bit lengths. Even columns give ``Z``
+at a power of two and odd columns a value just below the next power. Slot 0
+changes from camera 0 to camera 3 across block row 3 and slot 1 from camera 1
+to camera 2 across block row 1, where each slot is out of use. As ``Z`` grows
+the positions converge on the column x = 20 (x = 2 in camera 3), while the
+mesh rows stay apart in y. Every block therefore reads varying pixels, and a
+change of 1/16 pixel in either coordinate of any corner in use changes the
+output. ``info.txt`` lists the number of slots in use for each bit length,
+and ``test_model.py`` checks from the case files that all 46 occur and that
+no slot has ``Z <= 0``. The testbench runs the case after ``random`` in the
+same test.
 
 5. Interpolator check
 =====================

@@ -81,6 +81,7 @@ class Case:
         self.expect_status = 0
         self.expect_seams = None
         self.checks = []
+        self.reports = []
         self.notes = []
 
     # -------------------------------------------------------------------------
@@ -541,8 +542,106 @@ def case_saturate():
     return case
 
 
+def depth_homography(scale, x_limit, y_centre, y_gain):
+    """Z = scale * -u, x = x_limit + 16 / -u and y = y_centre + y_gain * v / -u."""
+    limit = (1 << 31) - 1
+    h = [-scale * x_limit, 0, scale, -scale * y_centre, min(scale * y_gain, limit), 0,
+         -scale, 0, 0]
+    assert all(-(1 << 31) <= value <= limit for value in h), h
+    return h
+
+
+def case_depth():
+    case = Case("depth", 8, 5, 111,
+                "Z of every bit length from 1 to 46 in slots in use. Camera c has "
+                "Z = S * -u with S = 1, 2^12, 2^24 and 2^30, and -u doubles from "
+                "column to column, so each camera covers twelve bit lengths. Even "
+                "columns have Z at a power of two and odd columns just below the "
+                "next one. As Z grows the positions converge on x = 20 (x = 2 in "
+                "camera 3) while the mesh rows keep apart in y, so every block reads "
+                "varying pixels.")
+    rng = case.rng
+
+    # Slot 0 changes camera across block row 3 and slot 1 across block row 1.
+    # Each slot is out of use there, so four cameras are fetched without
+    # CAMERA_ERR.
+    def cam0(k, j):
+        return 0 if k <= 3 else 3
+
+    def cam1(k, j):
+        return 1 if k <= 1 else 2
+
+    def weight(k, j):
+        if k in (1, 2):
+            return case.full_weight()
+        if k in (3, 4):
+            return 0
+        return rng.randint(32, 224)
+
+    case.set_slots(cam0, cam1, weight)
+
+    # camera layout
+    #   camera: slot, scale, first row, first octave, octaves per row,
+    #           x limit, y centre, y gain, width, height, row offsets in y
+    layout = {0: (0, 1,       0, 0, 1, 20, 30, 2, 64, 64, [-18, -6, 6, 18]),
+              1: (1, 1 << 12, 0, 0, 3, 20, 30, 2, 64, 64, [-6, 6]),
+              2: (1, 1 << 24, 2, 0, 1, 20, 30, 2, 64, 64, [-18, -6, 6, 18]),
+              3: (0, 1 << 30, 4, 4, 3, 2,  2,  2, 24, 20, [-1, 3])}
+    for camera, settings in layout.items():
+        slot, scale, first, octave, step, x_limit, y_centre, gain, width, height, rows = settings
+        h = depth_homography(scale, x_limit, y_centre, gain)
+        case.add_camera(camera, width, height, h, 8 * camera)
+
+        # Row offsets are held to what a 16-bit v reaches at each depth. That
+        # reach is smallest in camera 3, so its rows close up towards column 8.
+        jitter = 2.0 if width > 24 else 0.25
+        for row, offset in enumerate(rows):
+            k = first + row
+            for j in range(case.width + 1):
+                exponent = octave + j + step * row
+                depth = 1 << exponent if j % 2 == 0 else (2 << exponent) - 1
+                reach = 0.9 * 32767 * h[4] / (scale * depth)
+                target = min(max(offset + rng.uniform(-jitter, jitter), -reach), reach)
+                v = int(round(target * scale * depth / h[4]))
+                case.plane[slot][k][j] = (-depth, v)
+
+    case.expect_seams = [(r, c) for r in (0, 2, 4) for c in range(case.width)]
+    case.reports.append(depth_report)
+    return case
+
+
+def slot_depths(shadow, rows, blocks):
+    """Bit length of Z for every vertex slot that a block uses."""
+    depths = {}
+    for block in blocks:
+        corners = [(block.row, block.column), (block.row, block.column + 1),
+                   (block.row + 1, block.column), (block.row + 1, block.column + 1)]
+        for slot in block.slots:
+            if not slot.in_use:
+                continue
+            for k, j in corners:
+                vertex = rows[k][j]
+                h = shadow.cameras[vertex.camera[slot.slot]].h
+                u, v = vertex.plane[slot.slot]
+                z = h[6] * u + h[7] * v + 16 * h[8]
+                depths[(k, j, slot.slot)] = z.bit_length() if z > 0 else 0
+    return depths
+
+
+def depth_report(shadow, rows, blocks):
+    histogram = {}
+    for length in slot_depths(shadow, rows, blocks).values():
+        histogram[length] = histogram.get(length, 0) + 1
+    lines = ["", "Bit length of Z and number of vertex slots in use:"]
+    entries = ["%2d: %2d" % (length, histogram[length]) for length in sorted(histogram)]
+    for start in range(0, len(entries), 8):
+        lines.append("   ".join(entries[start:start + 8]))
+    return lines
+
+
 CASES = [case_small, case_workload, case_narrow1, case_narrow2, case_clamp,
-         case_camera_err, case_vertex_err, case_seam_edge, case_random, case_saturate]
+         case_camera_err, case_vertex_err, case_seam_edge, case_random, case_saturate,
+         case_depth]
 
 
 # =============================================================================
@@ -620,6 +719,8 @@ def build(case, root):
     lines.append("")
     lines.append(case.purpose)
     lines += case.notes
+    for report in case.reports:
+        lines += report(shadow, rows, blocks)
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return len(beats), seams, status

@@ -8,6 +8,7 @@ import sys
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import make_cases
 import warp_model as model
 
 S = 1 << 18
@@ -162,6 +163,31 @@ class Frame(unittest.TestCase):
         self.assertEqual(mesh, [(0x1000, 8), (0x1040, 8)])
         self.assertEqual(boxes[0], (0x10000 + 4 * 256 + 4 * 8, 10))
         self.assertEqual(len(boxes), 20)
+
+
+class DepthCase(unittest.TestCase):
+
+    def test_every_bit_length(self):
+        folder = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                              "..", "tests", "cases", "depth")
+        registers = model.apply_writes(model.read_regs(os.path.join(folder, "regs.hex")))
+        memory = model.read_mem(os.path.join(folder, "mem.hex"))
+        shadow, rows, blocks, vertex_error = model.prepare_frame(registers, memory)
+        depths = make_cases.slot_depths(shadow, rows, blocks)
+
+        self.assertFalse(vertex_error)
+        self.assertNotIn(0, depths.values())
+        self.assertLessEqual(set(range(1, 47)), set(depths.values()))
+
+        # powers of two on both sides of 2^16
+        values = []
+        for k, j, slot in depths:
+            vertex = rows[k][j]
+            h = shadow.cameras[vertex.camera[slot]].h
+            u, v = vertex.plane[slot]
+            values.append(h[6] * u + h[7] * v + 16 * h[8])
+        powers = {z.bit_length() for z in values if z & (z - 1) == 0}
+        self.assertLessEqual({1, 16, 17, 46}, powers)
 
 
 if __name__ == "__main__":

@@ -964,6 +964,11 @@ module warp_tb;
         configure();
         fabric.latency_min = 1;
         run_frame("random");
+
+        // Z of every bit length in the vertex engine
+        load_case("depth");
+        configure();
+        run_frame("depth");
     endtask
 
     // -------------------------------------------------------------------------
