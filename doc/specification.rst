@@ -39,10 +39,12 @@ clock gates, clock muxes and synchronizers sit behind the wrappers
 ``sram_256x32``, ``sram_256x48``, ``clock_gate``, ``clock_mux``,
 ``sync_2ff`` and ``reset_sync``.
 
-The only size parameter is ``VERTEX_MULTIPLIERS`` on ``warp`` (1 to 3,
-default 2). It sets the number of signed 32 x 18 multipliers that the
-vertex engine shares between its transform and reciprocal products. It
-changes the vertex engine's cycle count and area, never its results.
+The only size parameter is ``VERTEX_MULTIPLIERS`` on ``warp`` (1 to 3). It
+sets the number of signed 32 x 18 multipliers that the vertex engine shares
+between its transform and reciprocal products. It changes the vertex
+engine's cycle count and area, never its results. The default is 1, the
+setting whose synthesized size comes nearest the 31,000-cell estimate
+(Section 11).
 
 2. Normal operation
 ===================
@@ -216,8 +218,9 @@ the range. Both slots of every vertex are transformed, whatever their
 weights, so STATUS.VERTEX_ERR reports a fault in either slot.
 
 The engine has ``WIDTH`` blocks of time, ``WIDTH x 128`` clk_mesh cycles,
-for the ``WIDTH + 1`` vertices of a row, and uses at most 80 clk_mesh
-cycles per vertex with one multiplier.
+for the ``WIDTH + 1`` vertices of a row. It uses 50 to 52 clk_mesh cycles
+per vertex with one multiplier, 46 to 48 with two and 44 to 46 with three,
+against the limit of 64 that keeps frames of one block width in reach.
 
 6. Block setup and interpolation
 ================================

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module warp #(
-    parameter VERTEX_MULTIPLIERS = 2
+    parameter VERTEX_MULTIPLIERS = 1
 ) (
     // clocks, resets and scan
     input              clk_mem,

@@ -157,45 +157,51 @@ module warp_fetch (
     // -------------------------------------------------------------------------
     // While a descriptor is posted, base + oy * stride + 4 * ox of both slots
     // is formed by shift and add, one bit of oy per cycle, so the fill can
-    // start as soon as its half is freed.
+    // start as soon as its half is freed. Step 0 loads the camera base, step
+    // 1 adds ox and steps 2 to 13 add the partial products, so the adder
+    // sees only registers and flags.
     reg         ack_toggle;
     reg         calc_done;
     reg         calc_slot;
     reg  [3:0]  calc_step;
+    reg         calc_load;
+    reg         calc_origin;
     reg  [23:0] calc_multiplicand;
     reg  [11:0] calc_multiplier;
+    reg  [31:3] calc_acc;
     reg  [31:3] start_addr0;
     reg  [31:3] start_addr1;
 
     wire        box_posted  = box_req != ack_toggle;
     wire        calc_active = box_posted && !calc_done;
-    wire        calc_first  = calc_step == 4'd0;
+    wire        calc_last   = calc_step == 4'd13;
 
     wire [1:0]  calc_cam      = calc_slot ? box_cam1 : box_cam0;
     wire [10:0] calc_ox_beats = calc_slot ? box_ox1[11:1] : box_ox0[11:1];
     wire [11:0] calc_oy       = calc_slot ? box_oy1 : box_oy0;
     wire [31:3] calc_base     = sh_cam_base[32 * calc_cam + 3 +: 29];
     wire [15:3] calc_stride   = sh_cam_stride[16 * calc_cam + 3 +: 13];
-    wire [31:3] calc_acc      = calc_slot ? start_addr1 : start_addr0;
 
-    // one adder: base + ox / 2 first, then the partial products
-    wire [31:3] calc_left     = calc_first ? calc_base : calc_acc;
-    wire [31:3] calc_right    = calc_first ? {18'd0, calc_ox_beats}
+    wire [31:3] calc_right    = calc_origin ? {18'd0, calc_ox_beats}
                               : calc_multiplier[0] ? {5'd0, calc_multiplicand}
                               : 29'd0;
-    wire [31:3] calc_sum      = calc_left + calc_right;
+    wire [31:3] calc_sum      = calc_acc + calc_right;
 
     wire        accept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            calc_done <= 1'b0;
-            calc_slot <= 1'b0;
-            calc_step <= 4'd0;
+            calc_done   <= 1'b0;
+            calc_slot   <= 1'b0;
+            calc_step   <= 4'd0;
+            calc_load   <= 1'b1;
+            calc_origin <= 1'b0;
         end else if (accept) begin
-            calc_done <= 1'b0;
+            calc_done   <= 1'b0;
         end else if (calc_active) begin
-            if (calc_step == 4'd12) begin
+            calc_load   <= calc_last;
+            calc_origin <= calc_load;
+            if (calc_last) begin
                 calc_done <= calc_slot;
                 calc_slot <= !calc_slot;
                 calc_step <= 4'd0;
@@ -207,19 +213,23 @@ module warp_fetch (
 
     always @(posedge clk) begin
         if (calc_active) begin
-            if (calc_first) begin
+            if (calc_load) begin
+                calc_acc          <= calc_base;
                 calc_multiplicand <= {11'd0, calc_stride};
                 calc_multiplier   <= calc_oy;
+            end else if (calc_origin) begin
+                calc_acc          <= calc_sum;
             end else begin
+                calc_acc          <= calc_sum;
                 calc_multiplicand <= {calc_multiplicand[22:0], 1'b0};
                 calc_multiplier   <= {1'b0, calc_multiplier[11:1]};
             end
-
-            if (calc_slot)
-                start_addr1 <= calc_sum;
-            else
-                start_addr0 <= calc_sum;
         end
+
+        if (calc_active && calc_last && calc_slot)
+            start_addr1 <= calc_sum;
+        if (calc_active && calc_last && !calc_slot)
+            start_addr0 <= calc_sum;
     end
 
     // -------------------------------------------------------------------------
