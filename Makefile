@@ -21,7 +21,8 @@ export QT_QPA_PLATFORM := offscreen
 COMMON   := flow/settings.tcl flow/common.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan macros scan pdn place check-floorplan clean
+.PHONY: all synth floorplan macros scan pdn place check-floorplan clean \
+        model formal xcheck function early ci
 
 all: place
 
@@ -77,6 +78,48 @@ place: pdn
 # Always run, and never from a stamp: the check must see the database as it is.
 check-floorplan: place
 	$(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+# =============================================================================
+# Verification
+# =============================================================================
+
+SIGNOFF_CONFIG ?= signoff/warp.toml
+SIGNOFF_OUT    ?= build/signoff
+
+# Reference model, its unit checks and the interpolation check (R8)
+model:
+	python3 model/warp_model.py tests/cases/*
+	python3 -m unittest model/test_model.py
+	python3 model/check_interp.py
+
+# Divider phase and reset release proof (R2)
+formal:
+	mkdir -p build/formal
+	cd formal && sby -f -d $(CURDIR)/build/formal/clocks_prove clocks.sby prove
+	cd formal && sby -f -d $(CURDIR)/build/formal/clocks_cover clocks.sby cover
+
+# Four-state reset check in Icarus
+xcheck:
+	tests/xcheck/run.sh build/xcheck rtl
+
+# Bench, coverage and mutants by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
+
+# The landing checks, in the order of their cost
+ci:
+	@passed=0; failed=0; \
+	for target in model formal xcheck function check-floorplan early; do \
+	    echo "ci: $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

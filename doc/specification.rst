@@ -515,3 +515,76 @@ start, while every unit is idle.
      - blend to interp
      - clk_pix
      - the FIFO has room for one more pixel beyond those in flight
+
+11. Floorplan and budgets
+=========================
+
+11.1 Size
+---------
+
+The first synthesis of the full design (run place-06, one vertex
+multiplier) gives 46,296 cells and ten macros. After the flow removes
+8,185 buffers that ABC inserted and gives each tie load its own cell, the
+netlist holds 46,635 cells in 712,695 um2. Of those, 8,536 are tie cells,
+because every IHP flip-flop has a reset pin and about 7,500 registers have
+no reset, so the logic and flip-flops come to about 38,100 cells, of them
+7,498 flip-flops and 168 clock gates. The estimate of 31,000 cells is not
+reached by any setting of ``VERTEX_MULTIPLIERS``, and no function was cut to
+reach it. Each further multiplier adds about 4,000 cells (estimate, from a
+synthesis of the unit alone). The limit's planned size is 62,000 cells.
+
+The core is sized from that netlist at 52% utilization and 1.4:1:
+
+::
+
+   core area = (712,695 + 537,608) / 0.52 = 2,404,428 um2
+   height    = 347 rows x 3.78 um          = 1311.66 um
+   width     = 3826 sites x 0.48 um        = 1836.48 um
+
+The die adds 10.08 um in x and 11.34 um in y on each side, so both edges
+stay on the routing tracks, and is 1856.64 x 1334.34 um.
+
+11.2 Macros and channels
+------------------------
+
+The table gives the macro placement, with y measured from the die's south
+edge.
+
+=========================== ========== ============== ====================
+Macros                      Rows (um)  Orientation    Pins face
+=========================== ========== ============== ====================
+half 0, banks 0 and 1       1204.2     R0             channel A
+half 0, banks 2 and 3       985.4      MX             channel A
+half 1, banks 0 and 1       856.7      R0             channel B
+half 1, banks 2 and 3       637.9      MX             channel B
+row memory, low and high    11.3       MX             north
+=========================== ========== ============== ====================
+
+Each 256x32 macro is 416.64 x 118.78 um. Two columns either side of a
+120.5 um spine make the cache block 953.8 um wide, centred on the die.
+Channels A and B are 100 um high, and rows 2 and 3 stand back to back with
+10 um between them. The macros' pins lie on one long edge, so every pin row
+faces a channel, and the capture registers sit in the channel at the pins.
+Each macro has a keep-out of 5 um on its pin side and 10 um on the other
+sides. The fill port pins lie on the north edge above the spine.
+
+11.3 Timing budgets
+-------------------
+
+The table derives the budgets that bind the design at the slow corner.
+
+============================ ====================================== ==========
+Path                         Derivation                             Budget
+============================ ====================================== ==========
+fill response to register    7.326 - 4.762 - 0.220                  2.344 ns
+``fill_req_ready`` to valid  7.326 - 4.762 - 0.220                  2.344 ns
+``out_ready`` to valid       7.326 - 2.930 - 0.220                  4.176 ns
+SRAM read to capture         7.326 - 0.220 - 1.05 x 5.40            1.436 ns
+clk_cfg crossings            maximum delay                          7.0 ns
+sample latency               Section 8                              6 of 7 cycles
+seam block fill              64 + 8 + 400 + 6                       478 of 512 cycles
+vertex row                   52 clk_mesh cycles x (W + 1)           <= 128 W
+============================ ====================================== ==========
+
+The SRAM figure leaves the wire from the macro pin and the capture
+register's setup time, so the capture registers must sit at the pins.

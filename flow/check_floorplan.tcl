@@ -318,5 +318,19 @@ foreach gate [instances_of $clock_gate_cell] {
     expect {$net ne "NULL" && [buffered_from $net $scan_enable]} "clock gate [$gate getName] does not take scan_en"
 }
 
+# =============================================================================
+# Supplies
+# =============================================================================
+
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} { incr open_supply }
+    }
+}
+expect {$open_supply == 0} "$open_supply supply pins are not on VDD or VSS"
+
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -67,6 +67,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Supply pins of the repair buffers
+global_connect
 estimate_parasitics -placement
 
 save_stage 3_place

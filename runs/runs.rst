@@ -1,0 +1,39 @@
+.. ===========================================================================
+.. runs.rst: table of runs
+.. ===========================================================================
+
+============
+Run records
+============
+
+1. Runs
+=======
+
+The table lists the runs that decided something. Placement figures are at
+the slow corner in func mode, with ideal clocks, scan flops, clock gates,
+5% derates and the specification's uncertainties. Hold, overflow and DRC
+need a clock tree and routing, which no run has reached yet, so those
+columns are empty. Area is the placed standard-cell area.
+
+========== ========= ============ =========== =============== ====== ========= ===== ============= ======================================
+Run        Stage     RTL          WNS (ns)    TNS (ns)        Hold   Overflow  DRC   Area (um2)    Decided
+========== ========= ============ =========== =============== ====== ========= ===== ============= ======================================
+place-01   placement first full   -1.761      -43.094                                              flow settings, see place-04
+place-03   placement first full   -0.930      -29.949                                              crossbar path in the filter
+place-04   placement first full   -0.623      -15.105                                              same path after flow repair changes
+place-05   placement filter split -0.477      -3.358                                               box address adder in fetch
+place-06   placement adder, M=1   0.022       0.000                        856,542       timing within the milestone target
+place-07   placement supply fix   see below                                                        supply pins of repair buffers
+fn-01      mutants   first full   n/a                                                              Yosys reading fails the bench
+fn-03      function  depth case   n/a                                                              no surviving mutant
+========== ========= ============ =========== =============== ====== ========= ===== ============= ======================================
+
+The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
+in every run. The records below give the causes and fixes.
+
+2. Records
+==========
+
+- ``place_closure.rst``: place-01 to place-06, the filter and fetch paths.
+- ``mutants_part_select.rst``: fn-01 to fn-03.
+- ``own_checks.rst``: the project's checks and their failing inputs.
