@@ -99,20 +99,20 @@ The register file has no reset: its contents are undefined after power-up
 until written, and neither reset changes them. The table lists the
 registers.
 
-======= ============== ====== ==========================================================
-Address Name           Access Fields
-======= ============== ====== ==========================================================
-0x00    ID             RO     0x5741_5250
-0x01    CTRL           RW     0: START, write 1 to start a frame; reads 1 while pending
-0x02    STATUS         RO     0: BUSY, 1: CLAMP, 2: CAMERA_ERR, 3: VERTEX_ERR, 4: FILL_ERR
-0x03    FRAME          RW     6:0 WIDTH in blocks (1 to 80), 21:16 HEIGHT (1 to 48)
-0x04    MESH_BASE      RW     31:6 byte address of mesh row 0
-0x05    MESH_STRIDE    RW     15:6 bytes from one mesh row to the next
-0x08+4c CAMc_BASE      RW     31:3 byte address of camera c's pixel (0, 0)
-0x09+4c CAMc_STRIDE    RW     15:3 bytes from one camera row to the next
-0x0A+4c CAMc_SIZE      RW     11:1 width in pixels (even), 27:16 height
-0x20+16c+k CAMc_Hk     RW     31:0 homography coefficient k (0 to 8), signed
-======= ============== ====== ==========================================================
+=========== ============== ====== ==========================================================
+Address     Name           Access Fields
+=========== ============== ====== ==========================================================
+0x00        ID             RO     0x5741_5250
+0x01        CTRL           RW     0: START, write 1 to start a frame; reads 1 while pending
+0x02        STATUS         RO     0: BUSY, 1: CLAMP, 2: CAMERA_ERR, 3: VERTEX_ERR, 4: FILL_ERR
+0x03        FRAME          RW     6:0 WIDTH in blocks (1 to 80), 21:16 HEIGHT (1 to 48)
+0x04        MESH_BASE      RW     31:6 byte address of mesh row 0
+0x05        MESH_STRIDE    RW     15:6 bytes from one mesh row to the next
+0x08+4c     CAMc_BASE      RW     31:3 byte address of camera c's pixel (0, 0)
+0x09+4c     CAMc_STRIDE    RW     15:3 bytes from one camera row to the next
+0x0A+4c     CAMc_SIZE      RW     11:1 width in pixels (even), 27:16 height
+0x20+16c    +k CAMc_Hk     RW     31:0 homography coefficient k (0 to 8), signed
+=========== ============== ====== ==========================================================
 
 ``c`` is the camera number, 0 to 3, and ``k`` the coefficient index, 0 to 8
 (Section 5 of the block specification).

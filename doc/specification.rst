@@ -23,16 +23,16 @@ Verilog, and the flow is the project's own Yosys and OpenROAD Tcl.
 The design contains six units. The table gives each unit, its clock and its
 storage.
 
-=========================== =============== ============ ===========================================
-Unit                        Module          Clock        Storage
-=========================== =============== ============ ===========================================
-Register port               ``warp_regs``   clk_cfg      register file, shadow set on clk_mem
-Vertex engine               ``warp_vertex`` clk_mesh     two 256x48 macros (three mesh rows)
-Block setup, interpolator   ``warp_interp`` clk_pix      block terms for two blocks
-Fill arbiter, box fetch     ``warp_fetch``  clk_mem      mesh staging buffer, eight 256x32 macros
-Bilinear filter             ``warp_filter`` clk_mem      pipeline registers
-Seam blender, output port   ``warp_blend``  clk_pix, clk_mem  16-entry output FIFO
-=========================== =============== ============ ===========================================
+=========================== =============== ================== ===========================================
+Unit                        Module          Clock              Storage
+=========================== =============== ================== ===========================================
+Register port               ``warp_regs``   clk_cfg            register file, shadow set on clk_mem
+Vertex engine               ``warp_vertex`` clk_mesh           two 256x48 macros (three mesh rows)
+Block setup, interpolator   ``warp_interp`` clk_pix            block terms for two blocks
+Fill arbiter, box fetch     ``warp_fetch``  clk_mem            mesh staging buffer, eight 256x32 macros
+Bilinear filter             ``warp_filter`` clk_mem            pipeline registers
+Seam blender, output port   ``warp_blend``  clk_pix, clk_mem   16-entry output FIFO
+=========================== =============== ================== ===========================================
 
 Clock generation and the reset sequencer are in ``warp_clocks``. SRAMs,
 clock gates, clock muxes and synchronizers sit behind the wrappers

@@ -9,19 +9,29 @@ Own checks and their failing inputs
 Each check that the project writes was run on the design and once on a bad
 input, to show that it can fail. The table gives the results.
 
-========================= ============================ =================================== =======================================
-Check                     Command                      Design                              Bad input and result
-========================= ============================ =================================== =======================================
-divider proof (R2)        ``make formal``              PASS (abc pdr), 3 covers reached    clk_mesh toggling where clk_pix falls:
-                                                                                           FAIL at ``clocks_props.sv:69``, step 7
-four-state reset check    ``make xcheck``              417 cycles, 0 unknown, PASS         ``fill_rsp_ready`` never reset: unknown
-                                                                                           from 22 ns, XCHECK FAIL, exit 1
-floorplan and scan check  ``make check-floorplan``     see the placement runs              vertex macro turned to R0: ``MISS
-                                                                                           vertex.row_high.macro is R0, planned
-                                                                                           MX``, exit 1
-interpolation check (R8)  ``python3 model/check_interp.py``  largest error 1/32 pixel      ``--truncated-steps``: largest error
-                                                                                           15.77 pixel, exit 1
-========================= ============================ =================================== =======================================
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Design
+     - Bad input and result
+   * - divider proof (R2)
+     - ``make formal``
+     - PASS (abc pdr), 3 covers reached
+     - clk_mesh toggling where clk_pix falls: FAIL at ``clocks_props.sv:69``, step 7
+   * - four-state reset check
+     - ``make xcheck``
+     - 417 cycles, 0 unknown, PASS
+     - ``fill_rsp_ready`` never reset: unknown from 22 ns, XCHECK FAIL, exit 1
+   * - floorplan and scan check
+     - ``make check-floorplan``
+     - 1314 passed, 0 failed (place-07)
+     - vertex macro turned to R0: ``MISS vertex.row_high.macro is R0, planned MX``, exit 1
+   * - interpolation check (R8)
+     - ``python3 model/check_interp.py``
+     - largest error 1/32 pixel
+     - ``--truncated-steps``: largest error 15.77 pixel, exit 1
 
 The floorplan check also found a real fault on its first full run: 4,575
 repair buffers added after the power grid had no supply connection

@@ -15,18 +15,109 @@ the slow corner in func mode, with ideal clocks, scan flops, clock gates,
 need a clock tree and routing, which no run has reached yet, so those
 columns are empty. Area is the placed standard-cell area.
 
-========== ========= ============ =========== =============== ====== ========= ===== ============= ======================================
-Run        Stage     RTL          WNS (ns)    TNS (ns)        Hold   Overflow  DRC   Area (um2)    Decided
-========== ========= ============ =========== =============== ====== ========= ===== ============= ======================================
-place-01   placement first full   -1.761      -43.094                                              flow settings, see place-04
-place-03   placement first full   -0.930      -29.949                                              crossbar path in the filter
-place-04   placement first full   -0.623      -15.105                                              same path after flow repair changes
-place-05   placement filter split -0.477      -3.358                                               box address adder in fetch
-place-06   placement adder, M=1   0.022       0.000                        856,542       timing within the milestone target
-place-07   placement supply fix   see below                                                        supply pins of repair buffers
-fn-01      mutants   first full   n/a                                                              Yosys reading fails the bench
-fn-03      function  depth case   n/a                                                              no surviving mutant
-========== ========= ============ =========== =============== ====== ========= ===== ============= ======================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - RTL
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decided
+   * - place-01
+     - placement
+     - first full
+     - -1.761
+     - -43.094
+     -
+     -
+     -
+     -
+     - flow settings, see place-04
+   * - place-03
+     - placement
+     - first full
+     - -0.930
+     - -29.949
+     -
+     -
+     -
+     -
+     - crossbar path in the filter
+   * - place-04
+     - placement
+     - first full
+     - -0.623
+     - -15.105
+     -
+     -
+     -
+     -
+     - same path after flow repair changes
+   * - place-05
+     - placement
+     - filter split
+     - -0.477
+     - -3.358
+     -
+     -
+     -
+     -
+     - box address adder in fetch
+   * - place-06
+     - placement
+     - adder, M = 1
+     - 0.022
+     - 0.000
+     -
+     -
+     -
+     - 856,542
+     - timing within the milestone target
+   * - place-07
+     - placement
+     - same
+     - 0.022
+     - 0.000
+     -
+     -
+     -
+     - 856,542
+     - supply pins of repair buffers
+   * - fn-01
+     - mutants
+     - first full
+     -
+     -
+     -
+     -
+     -
+     -
+     - Yosys reading fails the bench
+   * - fn-03
+     - function
+     - depth case
+     -
+     -
+     -
+     -
+     -
+     -
+     - no surviving mutant
+   * - fn-04
+     - function
+     - adder, M = 1
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage 99.8% and 98.1%, mutants all caught
 
 The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
 in every run. The records below give the causes and fixes.
