@@ -371,7 +371,11 @@ Slot 0 Slot 1   Stage
 ====== ======== =====================================================
 
 Slot 0's sample is registered at edge 5 and held to edge 6. Slot 1's
-vertical stage ends in the blender's clk_pix register at edge 6. The sample
+vertical stage ends in the blender's clk_pix register at edge 6, from
+horizontal registers of its own that hold across that edge. No clk_mem
+register feeding a clk_pix or clk_mesh register changes on their common
+capture edge in the sample path, which keeps hold at the fast corner wide
+and makes zero-delay simulation of the netlist agree with the RTL. The sample
 latency is 6 clk_mem cycles, against the limit of 7. The
 pipeline never stalls. The interpolator issues a pixel only when the output
 FIFO has room for every pixel in flight and the half of the block has been

@@ -110,7 +110,6 @@ module warp_filter (
     // horizontal results
     reg        row_read;
     reg        row_slot;
-    reg  [4:0] row_fy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,7 +147,6 @@ module warp_filter (
         cross_fy        <= capture_fy;
 
         row_slot        <= cross_slot;
-        row_fy          <= cross_fy;
     end
 
     // -------------------------------------------------------------------------
@@ -178,7 +176,23 @@ module warp_filter (
     // -------------------------------------------------------------------------
     // Bilinear filter per channel (Y, U, V)
     // -------------------------------------------------------------------------
-    wire [29:0] filtered;
+    // Each slot has its own horizontal registers and vertical stage. Slot 1's
+    // registers load on the edge after the crossbar and then hold across
+    // the blender's clk_pix capture edge, so the slot 1 sample never changes
+    // on that edge.
+    wire        load_slot0 = cross_read && !cross_slot;
+    wire        load_slot1 = cross_read && cross_slot;
+    reg  [4:0]  row_fy0;
+    reg  [4:0]  row_fy1;
+    wire [29:0] filtered0;
+    wire [29:0] filtered1;
+
+    always @(posedge clk) begin
+        if (load_slot0)
+            row_fy0 <= cross_fy;
+        if (load_slot1)
+            row_fy1 <= cross_fy;
+    end
 
     genvar c;
 
@@ -189,41 +203,51 @@ module warp_filter (
             wire [13:0] far_x    = {9'd0, cross_fx};
             wire [13:0] top      = {4'd0, p00[10 * c +: 10]} * near_x + {4'd0, p01[10 * c +: 10]} * far_x;
             wire [13:0] bottom   = {4'd0, p10[10 * c +: 10]} * near_x + {4'd0, p11[10 * c +: 10]} * far_x;
-            reg  [13:0] row_top;
-            reg  [13:0] row_bottom;
+            reg  [13:0] top0;
+            reg  [13:0] bottom0;
+            reg  [13:0] top1;
+            reg  [13:0] bottom1;
 
             always @(posedge clk) begin
-                row_top    <= top;
-                row_bottom <= bottom;
+                if (load_slot0) begin
+                    top0    <= top;
+                    bottom0 <= bottom;
+                end
+                if (load_slot1) begin
+                    top1    <= top;
+                    bottom1 <= bottom;
+                end
             end
 
             // Vertical and rounding as 16 * top + (bottom - top) * fy. The
             // difference may wrap, which is exact modulo 2^18 since the
             // result is below 2^18.
-            wire [17:0] step_y = {4'd0, row_bottom} - {4'd0, row_top};
-            wire [17:0] far_y  = {13'd0, row_fy};
-            wire [17:0] sum    = {row_top, 4'd0} + step_y * far_y + 18'd128;
-            wire [7:0]  unused_fraction = sum[7:0];
+            wire [17:0] step0 = {4'd0, bottom0} - {4'd0, top0};
+            wire [17:0] step1 = {4'd0, bottom1} - {4'd0, top1};
+            wire [17:0] sum0  = {top0, 4'd0} + step0 * {13'd0, row_fy0} + 18'd128;
+            wire [17:0] sum1  = {top1, 4'd0} + step1 * {13'd0, row_fy1} + 18'd128;
+            wire [15:0] unused_fraction = {sum0[7:0], sum1[7:0]};
 
-            assign filtered[10 * c +: 10] = sum[17:8];
+            assign filtered0[10 * c +: 10] = sum0[17:8];
+            assign filtered1[10 * c +: 10] = sum1[17:8];
         end
     endgenerate
 
     // -------------------------------------------------------------------------
     // Samples for the blender's capture edge
     // -------------------------------------------------------------------------
-    // Slot 0 is held in a register from edge 5. Slot 1 leaves the vertical
+    // Slot 0 is held in a register from edge 5. Slot 1 leaves its vertical
     // stage without a register, because the blender's own clk_pix register
     // at edge 6 closes that stage; a clk_mem register there would cost the
-    // cycle that the crossbar now has to itself.
+    // cycle that the crossbar has to itself.
     reg  [29:0] slot0_sample;
 
     always @(posedge clk) begin
         if (row_read && !row_slot)
-            slot0_sample <= filtered;
+            slot0_sample <= filtered0;
     end
 
     assign sample0 = slot0_sample;
-    assign sample1 = filtered;
+    assign sample1 = filtered1;
 
 endmodule

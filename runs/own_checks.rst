@@ -42,3 +42,18 @@ The bad inputs were made in scratch copies under ``build/``: a sed edit of
 ``warp_clocks.v`` for the proof, of ``warp_fetch.v`` for the reset check, and
 an odb script that turned one macro for the floorplan check. None of them is
 kept in the repository.
+
+Gate-level simulation
+=====================
+
+The sign-off command's gatesim runs every bench run on the synthesized
+netlist from three random starts and from all ones. Run gs-01 failed all
+twelve runs on the synthesized netlist with wrong slot 1 samples (for
+instance ``beat 257 (block 1, x 1, y 0): expected pixel 2a58f989, got
+2af92589``). The filter's slot 1 sample was combinational from registers
+that both slots shared and that reloaded on the blender's capture edge. In
+the netlist, the divided clock rises one delta after clk_mem, so the blender
+took the next pixel's value. Slot 1 now has horizontal registers of its own
+that hold across that edge. In gs-02 all twelve runs passed on the
+synthesized netlist from every start. The final-netlist items of gs-02 ran
+on a placed database of the older RTL and failed, as expected.
