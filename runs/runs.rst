@@ -108,6 +108,26 @@ columns are empty. Area is the placed standard-cell area.
      -
      -
      - no surviving mutant
+   * - gs-01
+     - gatesim
+     - filter split
+     -
+     -
+     -
+     -
+     -
+     -
+     - slot 1 sample race on the synthesized netlist
+   * - gs-02
+     - gatesim
+     - slot 1 registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass on the synthesized netlist
    * - fn-04
      - function
      - adder, M = 1

@@ -37,6 +37,7 @@ Figures at placement use ideal clocks and estimated wires.
 | Size | about 31,000 cells (estimate) | about 38,100 logic and flop cells, 46,635 with tie cells | place-07 synthesis |
 | Line and branch coverage | 90% | 99.8% lines, 98.1% branches | fn-04 |
 | Mutants caught | 26 of 30, 14 of 20 control | all caught | fn-04 |
+| Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 12 of 12 runs pass | gs-02 |
 | Sample latency | 7 clk_mem cycles | 6 | specification Section 8 |
 
 Run records are in `runs/`, with the table in `runs/runs.rst`. The
@@ -50,8 +51,8 @@ flow through placement with scan flops and the power grid.
 
 Open: scan chain stitching, the clock trees, routing, GDS, the full
 sign-off in both modes, the crossing and clock-tree report, the scan shift
-simulation and RTL freeze. The bench does not toggle clk_scan, and no
-gate-level simulation has been run.
+simulation and RTL freeze. The bench does not toggle clk_scan, and gate-level simulation has
+run on the synthesized netlist only.
 
 ## Tools
 
