@@ -138,6 +138,16 @@ columns are empty. Area is the placed standard-cell area.
      -
      -
      - coverage 99.8% and 98.1%, mutants all caught
+   * - fn-05
+     - function
+     - slot 1 registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage 99.8% and 98.2%, mutants all caught, throughput 1.0
 
 The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
 in every run. The records below give the causes and fixes.

@@ -23,8 +23,8 @@ Figures at placement use ideal clocks and estimated wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-04, bench `workload` |
-| Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-04, bench `narrow` |
+| Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-05, bench `workload` |
+| Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-05, bench `narrow` |
 | clk_mem setup, slow corner, placed | slack >= 0 | +0.022 ns | place-07 |
 | clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | 0.000 / +2.085 / +10.922 ns | place-07 |
 | Hold, slow and fast | slack >= 0 | not measured (no clock tree) | |
@@ -35,8 +35,8 @@ Figures at placement use ideal clocks and estimated wires.
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | check-floorplan |
 | Static IR drop | 2.5% per rail | not measured | |
 | Size | about 31,000 cells (estimate) | about 38,100 logic and flop cells, 46,635 with tie cells | place-07 synthesis |
-| Line and branch coverage | 90% | 99.8% lines, 98.1% branches | fn-04 |
-| Mutants caught | 26 of 30, 14 of 20 control | all caught | fn-04 |
+| Line and branch coverage | 90% | 99.8% lines, 98.2% branches | fn-05 |
+| Mutants caught | 26 of 30, 14 of 20 control | all caught | fn-05 |
 | Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 12 of 12 runs pass | gs-02 |
 | Sample latency | 7 clk_mem cycles | 6 | specification Section 8 |
 
