@@ -21,8 +21,10 @@ export QT_QPA_PLATFORM := offscreen
 COMMON   := flow/settings.tcl flow/common.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan macros scan pdn place check-floorplan clean \
-        model formal xcheck function early ci
+.PHONY: all synth floorplan macros scan pdn place chains cts repair-slow \
+        repair-fast repair-shift grt fill route final reports scan-sim \
+        check-floorplan clean model formal xcheck function early \
+        clock-report signoff ci
 
 all: place
 
@@ -72,12 +74,70 @@ place: pdn
 	$(call stage,3_place,$(BUILD)/3_place.odb,flow/place.tcl $(COMMON) $(SDC) $(BUILD)/2_4_pdn.odb,$(OPENROAD_RUN) flow/place.tcl)
 
 # =============================================================================
+# Stages after placement
+# =============================================================================
+
+SHIFT_SDC := constraints/shift.sdc
+
+chains: place
+	$(call stage,4_1_chains,$(BUILD)/4_1_chains.odb,flow/chains.tcl $(COMMON) $(SDC) $(BUILD)/3_place.odb,$(OPENROAD_RUN) flow/chains.tcl)
+
+cts: chains
+	$(call stage,4_2_cts,$(BUILD)/4_2_cts.odb,flow/cts.tcl $(COMMON) $(SDC) $(BUILD)/4_1_chains.odb,$(OPENROAD_RUN) flow/cts.tcl)
+
+# Timing repair after the tree, one corner or mode a session
+REPAIR := flow/repair.tcl $(COMMON)
+
+repair-slow: cts
+	$(call stage,4_3_repair_slow,$(BUILD)/4_3_repair_slow.odb,$(REPAIR) $(SDC) $(BUILD)/4_2_cts.odb,WARP_STAGE=4_3_repair_slow WARP_INPUT=4_2_cts WARP_CORNER=slow WARP_CHECKS="setup hold" $(OPENROAD_RUN) flow/repair.tcl)
+
+repair-fast: repair-slow
+	$(call stage,4_4_repair_fast,$(BUILD)/4_4_repair_fast.odb,$(REPAIR) $(SDC) $(BUILD)/4_3_repair_slow.odb,WARP_STAGE=4_4_repair_fast WARP_INPUT=4_3_repair_slow WARP_CORNER=fast WARP_CHECKS=hold $(OPENROAD_RUN) flow/repair.tcl)
+
+repair-shift: repair-fast
+	$(call stage,4_5_repair_shift,$(BUILD)/4_5_repair_shift.odb,$(REPAIR) $(SHIFT_SDC) flow/shift_repair.sdc $(BUILD)/4_4_repair_fast.odb,WARP_STAGE=4_5_repair_shift WARP_INPUT=4_4_repair_fast WARP_CORNER=fast WARP_CHECKS=hold WARP_SDC=flow/shift_repair.sdc $(OPENROAD_RUN) flow/repair.tcl)
+
+grt: repair-shift
+	$(call stage,5_1_grt,$(BUILD)/5_1_grt.odb,flow/grt.tcl $(COMMON) $(SDC) $(BUILD)/4_5_repair_shift.odb,$(OPENROAD_RUN) flow/grt.tcl)
+
+fill: grt
+	$(call stage,5_2_fill,$(BUILD)/5_2_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/fill.tcl)
+
+route: fill
+	$(call stage,5_3_route,$(BUILD)/5_3_route.odb,flow/route.tcl $(COMMON) $(SDC) $(BUILD)/5_2_fill.odb,$(OPENROAD_RUN) flow/route.tcl)
+
+# Database, DEF, netlist and picture, then the GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+PYTHON_EXE   ?= python3
+EMPTY_CELLS  := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+final: route
+	$(call stage,6_final,$(BUILD)/6_final.odb,flow/final.tcl $(COMMON) $(SDC) $(BUILD)/5_3_route.odb,$(OPENROAD_RUN) flow/final.tcl)
+	$(call stage,6_final_gds,$(BUILD)/6_final.gds,flow/stream_gds.py $(BUILD)/6_final.def,$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top warp --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) --allow-empty "$(EMPTY_CELLS)" --out $(BUILD)/6_final.gds)
+
+# Extracted timing at each corner and mode. Always run.
+reports: final
+	@for mode in func shift; do for corner in slow fast; do \
+	    sdc=constraints/$$mode.sdc; \
+	    echo "reports: $$mode $$corner"; \
+	    WARP_SDC=$$sdc WARP_MODE=$$mode WARP_CORNER=$$corner $(OPENROAD_RUN) flow/report.tcl \
+	        > $(BUILD)/reports/6_final_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/reports/6_final_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+# =============================================================================
 # Checks
 # =============================================================================
 
 # Always run, and never from a stamp: the check must see the database as it is.
 check-floorplan: place
 	$(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+
+# Shift of an alternating pattern through every chain of a netlist
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+scan-sim:
+	tests/scan/run.sh $(SCAN_NETLIST) $(BUILD)/4_1_chains.txt $(BUILD)/scan
 
 # =============================================================================
 # Verification
@@ -109,6 +169,35 @@ function:
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/early
+
+# Crossing slack, insertion and skew per clock, one corner per session
+CLOCK_DB   ?= $(BUILD)/3_place.odb
+CLOCK_SPEF ?=
+clock-report:
+	mkdir -p $(BUILD)/reports
+	@status=0; for corner in slow fast; do \
+	    spef=$$(echo '$(CLOCK_SPEF)' | sed "s/CORNER/$$corner/g"); \
+	    WARP_DB=$(CLOCK_DB) WARP_CORNER=$$corner WARP_SPEF=$$spef \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/clock_report.tcl \
+	        > $(BUILD)/reports/clock_report_$$corner.txt 2>&1 || status=1; \
+	    grep -v '^\[' $(BUILD)/reports/clock_report_$$corner.txt | grep -v '^MISS' | sed -n '/^clock report/,$$p'; \
+	done; exit $$status
+
+# Full sign-off from the built layout, then the project's own checks.
+# Every step runs, and any failure fails the target.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
+	for corner in slow fast; do \
+	    spef=$(SIGNOFF_OUT)/full/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    WARP_DB=$(BUILD)/6_final.odb WARP_CORNER=$$corner WARP_SPEF=$$spef \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/clock_report.tcl \
+	        > $(BUILD)/reports/clock_report_final_$$corner.txt 2>&1 || status=1; \
+	done; \
+	exit $$status
 
 # The landing checks, in the order of their cost
 ci:

@@ -34,7 +34,23 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/warp/1_synth.v"
-odb = "build/warp/3_place.odb"
+odb = "build/warp/6_final.odb"
+gds = "build/warp/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, and scan_out, tied low in the RTL, is driven by the chain ends"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another, open while the launching clock is low"
 
 # -----------------------------------------------------------------------------
 # Mutants
@@ -43,3 +59,29 @@ odb = "build/warp/3_place.odb"
 [[mutants.keep]]
 module = "warp_clocks"
 reason = "the divider flops use blocking assignments so that zero-delay simulation updates the divided clocks ahead of every clk_mem register, as the hardware does; a netlist written from Yosys turns them into nonblocking flops and races every clk_mem to clk_pix path"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fetch.frame_run_reg", "regs.camera_flag_reg", "regs.clamp_flag_reg", "regs.fill_flag_reg", "regs.start_ack_reg", "regs.start_request_reg", "regs.u_vertex_sync.d_reg"]
+reason = "single-bit levels, handshake and error pulses stretched to levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mem_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the clk_mem and clk_cfg reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the clk_cfg reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.coef[*]_reg", "regs.cam_width[*]_reg", "regs.cam_height[*]_reg", "regs.frame_width[*]_reg", "regs.frame_height[*]_reg", "regs.mesh_stride[*]_reg", "regs.mesh_base[*]_reg", "regs.cam_stride[*]_reg", "regs.cam_base[*]_reg"]
+reason = "the register set is held while the request is asserted, and the shadow copy is enabled from the synchronized request"
