@@ -12,8 +12,8 @@ Run records
 The table lists the runs that decided something. Placement figures are at
 the slow corner in func mode, with ideal clocks, scan flops, clock gates,
 5% derates and the specification's uncertainties. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet, so those
-columns are empty. Area is the placed standard-cell area.
+come from route-01's sign-off run, the only routed run; DRC counts the
+router's markers. Area is the placed standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,16 @@ columns are empty. Area is the placed standard-cell area.
      -
      -
      - coverage 99.8% and 98.2%, mutants all caught, throughput 1.0
+   * - route-01
+     - GDS
+     - adder, M = 1
+     - -5.12
+     -
+     - -0.181
+     - 0
+     - 0
+     - 944,001
+     - first pass to GDS, misses in signoff/pending
 
 The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
 in every run. The records below give the causes and fixes.
@@ -158,3 +168,4 @@ in every run. The records below give the causes and fixes.
 - ``place_closure.rst``: place-01 to place-06, the filter and fetch paths.
 - ``mutants_part_select.rst``: fn-01 to fn-03.
 - ``own_checks.rst``: the project's checks and their failing inputs.
+- ``route_01.rst``: the first pass to GDS.
