@@ -41,7 +41,7 @@ testbench runs (``+test=NAME``), scripts of the project, or flow stages.
      - high
      - The clk_mesh flop toggles only on edges where the clk_pix flop rises
        (specification 9.1).
-     - divider proof ``make formal``; equivalence of the netlist with the RTL
+     - divider proof ``make formal``; the sign-off command's equivalence check
    * - R3
      - ``rst_mem_n`` in mid-burst leaves owed beats that are taken as the
        next frame's mesh, shifting every later burst.
@@ -98,7 +98,7 @@ testbench runs (``+test=NAME``), scripts of the project, or flow stages.
      - medium
      - Each ``reset_sync`` output is replaced by its reset pin in shift mode
        (specification 9.2).
-     - scan shift simulation through every chain (after chain stitching)
+     - ``make scan-sim``, an alternating pattern through every chain
    * - S1
      - A block beside a seam shares vertices whose slot 0 names camera 0 at
        one edge and camera 1 at the other, so a column of 16 pixels is
