@@ -108,6 +108,16 @@ router's markers. Area is the placed standard-cell area.
      -
      -
      - no surviving mutant
+   * - place-08
+     - placement
+     - slot 1 registers
+     - -0.352
+     - -2.504
+     -
+     -
+     -
+     -
+     - current RTL, within the -0.37 ns target; fetch start-address adder again worst
    * - gs-01
      - gatesim
      - filter split

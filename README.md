@@ -27,8 +27,8 @@ Figures at placement use ideal clocks and estimated wires.
 |---|---|---|---|
 | Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-05, bench `workload` |
 | Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-05, bench `narrow` |
-| clk_mem setup, slow corner, placed | slack >= 0 | +0.022 ns | place-07 |
-| clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | 0.000 / +2.085 / +10.922 ns | place-07 |
+| clk_mem setup, slow corner, placed | slack >= 0 | -0.352 ns on the current RTL (+0.022 ns before the filter's slot 1 registers) | place-08 (place-07) |
+| clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | +0.059 / +1.483 / +11.401 ns | place-08 |
 | Setup and hold after routing, sign-off extraction | slack >= 0 | setup -5.12 ns (slow, SRAM address), hold -0.181 ns (fast), shift hold -1.73 ns | route-01 |
 | Insertion delay clk_mem family / clk_cfg, slow | 3.0 / 2.7 ns | 4.14 / 1.85 ns | route-01 clock report |
 | Skew within clk_pix / clk_mesh / clk_cfg, slow | 0.6 ns | 0.37 / 0.37 / 0.31 ns (crossing bounds 3.1 to 3.3 ns) | route-01 clock report |
