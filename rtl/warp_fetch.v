@@ -158,8 +158,10 @@ module warp_fetch (
     // While a descriptor is posted, base + oy * stride + 4 * ox of both slots
     // is formed by shift and add, one bit of oy per cycle, so the fill can
     // start as soon as its half is freed. Step 0 loads the camera base, step
-    // 1 adds ox and steps 2 to 13 add the partial products, so the adder
-    // sees only registers and flags.
+    // 1 adds ox and steps 2 to 13 add the partial products. The addend of
+    // each step is registered one step ahead, so the adder sees only
+    // registers: with the slot and step selects in front of it, this path
+    // missed the clk_mem period by 1.35 ns at global route.
     reg         ack_toggle;
     reg         calc_done;
     reg         calc_slot;
@@ -169,6 +171,7 @@ module warp_fetch (
     reg  [23:0] calc_multiplicand;
     reg  [11:0] calc_multiplier;
     reg  [31:3] calc_acc;
+    reg  [31:3] calc_right;
     reg  [31:3] start_addr0;
     reg  [31:3] start_addr1;
 
@@ -182,9 +185,6 @@ module warp_fetch (
     wire [31:3] calc_base     = sh_cam_base[32 * calc_cam + 3 +: 29];
     wire [15:3] calc_stride   = sh_cam_stride[16 * calc_cam + 3 +: 13];
 
-    wire [31:3] calc_right    = calc_origin ? {18'd0, calc_ox_beats}
-                              : calc_multiplier[0] ? {5'd0, calc_multiplicand}
-                              : 29'd0;
     wire [31:3] calc_sum      = calc_acc + calc_right;
 
     wire        accept;
@@ -213,16 +213,20 @@ module warp_fetch (
 
     always @(posedge clk) begin
         if (calc_active) begin
+            // calc_right is the addend of the next step
             if (calc_load) begin
                 calc_acc          <= calc_base;
                 calc_multiplicand <= {11'd0, calc_stride};
                 calc_multiplier   <= calc_oy;
+                calc_right        <= {18'd0, calc_ox_beats};
             end else if (calc_origin) begin
                 calc_acc          <= calc_sum;
+                calc_right        <= calc_multiplier[0] ? {5'd0, calc_multiplicand} : 29'd0;
             end else begin
                 calc_acc          <= calc_sum;
                 calc_multiplicand <= {calc_multiplicand[22:0], 1'b0};
                 calc_multiplier   <= {1'b0, calc_multiplier[11:1]};
+                calc_right        <= calc_multiplier[1] ? {5'd0, calc_multiplicand[22:0], 1'b0} : 29'd0;
             end
         end
 
