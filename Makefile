@@ -21,8 +21,8 @@ export QT_QPA_PLATFORM := offscreen
 COMMON   := flow/settings.tcl flow/common.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: all synth floorplan macros scan pdn place chains cts repair-slow \
-        repair-fast repair-shift grt fill route final reports scan-sim \
+.PHONY: all synth floorplan macros scan pdn place chains cts shift-tree repair-slow \
+        repair-fast repair-shift grt grt-fast route fill final reports scan-sim \
         check-floorplan clean model formal xcheck function early \
         clock-report signoff ci
 
@@ -88,8 +88,12 @@ cts: chains
 # Timing repair after the tree, one corner or mode a session
 REPAIR := flow/repair.tcl $(COMMON)
 
-repair-slow: cts
-	$(call stage,4_3_repair_slow,$(BUILD)/4_3_repair_slow.odb,$(REPAIR) $(SDC) $(BUILD)/4_2_cts.odb,WARP_STAGE=4_3_repair_slow WARP_INPUT=4_2_cts WARP_CORNER=slow WARP_CHECKS="setup hold" $(OPENROAD_RUN) flow/repair.tcl)
+# clk_scan delays on the domain muxes, so that the trees line up in shift mode
+shift-tree: cts
+	$(call stage,4_2_2_shift_tree,$(BUILD)/4_2_2_shift_tree.odb,flow/shift_tree.tcl $(COMMON) $(SHIFT_SDC) $(BUILD)/4_2_cts.odb,$(OPENROAD_RUN) flow/shift_tree.tcl)
+
+repair-slow: shift-tree
+	$(call stage,4_3_repair_slow,$(BUILD)/4_3_repair_slow.odb,$(REPAIR) $(SDC) $(BUILD)/4_2_2_shift_tree.odb,WARP_STAGE=4_3_repair_slow WARP_INPUT=4_2_2_shift_tree WARP_CORNER=slow WARP_CHECKS="setup hold" $(OPENROAD_RUN) flow/repair.tcl)
 
 repair-fast: repair-slow
 	$(call stage,4_4_repair_fast,$(BUILD)/4_4_repair_fast.odb,$(REPAIR) $(SDC) $(BUILD)/4_3_repair_slow.odb,WARP_STAGE=4_4_repair_fast WARP_INPUT=4_3_repair_slow WARP_CORNER=fast WARP_CHECKS=hold $(OPENROAD_RUN) flow/repair.tcl)
@@ -100,11 +104,15 @@ repair-shift: repair-fast
 grt: repair-shift
 	$(call stage,5_1_grt,$(BUILD)/5_1_grt.odb,flow/grt.tcl $(COMMON) $(SDC) $(BUILD)/4_5_repair_shift.odb,$(OPENROAD_RUN) flow/grt.tcl)
 
-fill: grt
-	$(call stage,5_2_fill,$(BUILD)/5_2_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/fill.tcl)
+# Hold at the fast corner with global-route parasitics, one corner a session
+grt-fast: grt
+	$(call stage,5_1_2_grt_fast,$(BUILD)/5_1_2_grt_fast.odb,flow/grt_fast.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/grt_fast.tcl)
 
-route: fill
-	$(call stage,5_3_route,$(BUILD)/5_3_route.odb,flow/route.tcl $(COMMON) $(SDC) $(BUILD)/5_2_fill.odb,$(OPENROAD_RUN) flow/route.tcl)
+route: grt-fast
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,$(OPENROAD_RUN) flow/route.tcl)
+
+fill: route
+	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,$(OPENROAD_RUN) flow/fill.tcl)
 
 # Database, DEF, netlist and picture, then the GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -113,8 +121,8 @@ SRAMS        := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 PYTHON_EXE   ?= python3
 EMPTY_CELLS  := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-final: route
-	$(call stage,6_final,$(BUILD)/6_final.odb,flow/final.tcl $(COMMON) $(SDC) $(BUILD)/5_3_route.odb,$(OPENROAD_RUN) flow/final.tcl)
+final: fill
+	$(call stage,6_final,$(BUILD)/6_final.odb,flow/final.tcl $(COMMON) $(SDC) $(BUILD)/5_3_fill.odb,$(OPENROAD_RUN) flow/final.tcl)
 	$(call stage,6_final_gds,$(BUILD)/6_final.gds,flow/stream_gds.py $(BUILD)/6_final.def,$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top warp --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) --allow-empty "$(EMPTY_CELLS)" --out $(BUILD)/6_final.gds)
 
 # Extracted timing at each corner and mode. Always run.

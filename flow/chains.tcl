@@ -236,7 +236,7 @@ global_connect
 estimate_parasitics -placement
 
 # Long shift nets from the ports to the chain heads
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -51,21 +51,34 @@ puts "clock report: $database, corner $corner, [expr {$spef eq "" ? "estimated w
 # Insertion and skew per domain
 # =============================================================================
 
+# The divider flops hang on the clk_mem root by design: they are the sources
+# of clk_pix and clk_mesh, and their clock-to-output is part of those trees,
+# so they are not counted as clk_mem sinks.
+set dividers {clocks.pix_divider_reg/CLK clocks.mesh_divider_reg/CLK}
+puts "not counted as clk_mem sinks (divided clock sources): $dividers"
+
 set spread [dict create]
-puts [format "%-9s %7s %10s %10s %9s" domain sinks "max (ns)" "min (ns)" "skew (ns)"]
+puts [format "%-9s %7s %10s %10s %9s %12s" domain sinks "max (ns)" "min (ns)" "skew (ns)" "slew (ns)"]
 foreach clock [concat $ratio_clocks clk_cfg] {
-    set sinks [all_registers -clock $clock -clock_pins]
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_full_name $pin] ni $dividers} { lappend sinks $pin }
+    }
     if {[llength $sinks] == 0} {
         miss "$clock has no sinks"
         continue
     }
     set times {}
-    foreach pin $sinks { lappend times [arrival $pin] }
+    set slew 0.0
+    foreach pin $sinks {
+        lappend times [arrival $pin]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
     set times [lsort -real $times]
     set latest   [lindex $times end]
     set earliest [lindex $times 0]
     set skew     [expr {$latest - $earliest}]
-    puts [format "%-9s %7d %10.3f %10.3f %9.3f" $clock [llength $sinks] $latest $earliest $skew]
+    puts [format "%-9s %7d %10.3f %10.3f %9.3f %12.3f" $clock [llength $sinks] $latest $earliest $skew $slew]
     dict set spread $clock [list $latest $earliest]
     if {$latest > [dict get $insertion_max $clock]} {
         miss [format "%s insertion %.3f ns over %.1f ns" $clock $latest [dict get $insertion_max $clock]]
@@ -77,8 +90,20 @@ foreach clock [concat $ratio_clocks clk_cfg] {
 # Crossings among the ratio clocks
 # =============================================================================
 
+# Clock pin of the register or macro behind a path's endpoint
+proc clock_pin_of {pin} {
+    if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} { return "" }
+    foreach name {CLK A_CLK GATE_N GATE} {
+        set found [get_pins -quiet $cell/$name]
+        if {[llength $found] > 0} { return $found }
+    }
+    return ""
+}
+
 puts ""
-puts [format "%-20s %9s %12s %12s %12s" "launch -> capture" endpoints "setup (ns)" "hold (ns)" "skew bound"]
+puts "Crossing skew is the capture register's clock arrival less the launch"
+puts "register's, on the worst setup path of every endpoint."
+puts [format "%-20s %9s %12s %12s %12s" "launch -> capture" endpoints "setup (ns)" "hold (ns)" "worst skew"]
 foreach launch $ratio_clocks {
     foreach capture $ratio_clocks {
         if {$launch eq $capture} continue
@@ -92,15 +117,26 @@ foreach launch $ratio_clocks {
             continue
         }
         set setup [get_property [lindex $setup_ends 0] slack]
+
+        # Skew of each path: both clock pins' arrivals run from the clk_mem pin
+        set pins {}
+        foreach path_end $setup_ends {
+            lappend pins [get_property $path_end startpoint] [get_property $path_end endpoint]
+        }
+        set skew 0.0
+        set unread 0
+        foreach {start end} $pins {
+            set launch_pin [clock_pin_of $start]
+            set capture_pin [clock_pin_of $end]
+            if {$launch_pin eq "" || $capture_pin eq ""} { incr unread; continue }
+            set this [expr {abs([arrival $capture_pin] - [arrival $launch_pin])}]
+            if {$this > $skew} { set skew $this }
+        }
+        if {$unread > 0} { miss "$launch -> $capture: $unread paths without a register clock pin" }
         set hold_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                            -path_delay min -group_path_count 1 -endpoint_path_count 1]
         set hold [get_property [lindex $hold_ends 0] slack]
 
-        # Skew bound: the widest spread between any launch and any capture
-        # register of the two domains, which covers every path between them
-        lassign [dict get $spread $launch] launch_max launch_min
-        lassign [dict get $spread $capture] capture_max capture_min
-        set skew [expr {max($capture_max - $launch_min, $launch_max - $capture_min)}]
         puts [format "%-20s %9d %12.3f %12.3f %12.3f" "$launch -> $capture" $count $setup $hold $skew]
         if {$setup < 0} { miss [format "%s -> %s setup %.3f ns" $launch $capture $setup] }
         if {$hold < 0}  { miss [format "%s -> %s hold %.3f ns" $launch $capture $hold] }
@@ -115,9 +151,17 @@ foreach launch $ratio_clocks {
 # check_timing's unconstrained endpoint test alone
 set errors [sta::check_timing_cmd 0 0 0 0 1 0 0]
 set unconstrained 0
-foreach error $errors { incr unconstrained [llength [lrange $error 1 end]] }
+set names {}
+foreach error $errors {
+    foreach pin [lrange $error 1 end] {
+        incr unconstrained
+        if {[catch {get_full_name $pin} name]} { set name $pin }
+        lappend names $name
+    }
+}
 puts ""
 puts "unconstrained endpoints: $unconstrained"
+foreach name [lrange [lsort $names] 0 19] { puts "  $name" }
 if {$unconstrained > 0} { miss "$unconstrained unconstrained endpoints" }
 
 puts "clock report: $misses misses"

@@ -111,3 +111,46 @@ proc place_warp_pins {} {
     place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
         -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 }
+
+# The platform's RC script sets 2 ohm on each via. Extraction of a routed
+# database takes the cut resistances of the kit's technology LEF instead.
+proc restore_cut_resistance {} {
+    global tech_lef
+    set stream [open $tech_lef]
+    set lines [split [read $stream] \n]
+    close $stream
+    set tech [ord::get_db_tech]
+    set restored 0
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            set db_layer [$tech findLayer $layer]
+            if {$db_layer ne "NULL"} {
+                $db_layer setResistance $ohms
+                incr restored
+            }
+        } elseif {$layer ne "" && [string trim $line] eq "END $layer"} {
+            set layer ""
+        }
+    }
+    if {$restored == 0} { utl::error FLW 13 "no cut resistance in $tech_lef" }
+    return $restored
+}
+
+# Routing layers and global-route capacity. Metal2 and Metal3 carry most of
+# the pin access, so they are reserved more. With 0.65 and 0.5 there, the
+# tree of runs place-09 and place-10 overflowed at the ends of the cache
+# macro columns (79 edges after five iterations); 0.4 and 0.3 left none.
+proc routing_layers {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.4
+    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}

@@ -43,18 +43,27 @@ proc output_net {inst} {
 # =============================================================================
 
 # Liberty limits fanout to 8 on this kit, clock nets included, so leaf
-# clusters hold 8 sinks and the trunks are buffered every 100 um. The trunks
-# get their NDR before global routing, once repair is over.
+# clusters hold 8 sinks. The trunks are buffered every 200 um with buffers up
+# to sg13g2_buf_16 and leaf clusters span up to 120 um: on the same placed
+# database that gave a latest sink of 3.78 ns against 4.35 ns and skews of
+# 0.48 / 0.40 / 0.15 ns (clk_mem / clk_pix / clk_mesh) against 0.64 / 0.54 /
+# 0.24 ns with 100 um, sg13g2_buf_8 and 80 um (estimated wires, slow corner).
+# Ignoring the clock gates' insertion delay (-no_insertion_delay) gave 1.1 to
+# 1.7 ns of skew. Long wires inside the tree are buffered before the
+# latencies are balanced: without that, 179 clock nets spanned more than
+# 300 um after the tree in run route-01, up to 1,600 um from one level-3
+# buffer of clk_mem. The trunks get their NDR before global routing, once
+# repair is over.
 clock_tree_synthesis \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 80 \
-    -distance_between_buffers 100 \
+    -sink_clustering_max_diameter 120 \
+    -distance_between_buffers 200 \
     -apply_ndr none \
+    -repair_clock_nets \
     -dont_use_dummy_load
-repair_clock_nets
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -1,15 +1,14 @@
 # =============================================================================
-# fill.tcl: filler cells ahead of detailed routing
+# fill.tcl: filler cells on the routed database
 # =============================================================================
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_1_grt
+load_stage 5_2_route
 
-# Plain fill only, because the decap cells break M1.b on this kit. Placed
-# before detailed routing, the fill needs no spacing repair afterwards.
+# Plain fill only, because the decap cells break M1.b on this kit.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-save_stage 5_2_fill
+save_stage 5_3_fill

@@ -3,8 +3,18 @@
 # =============================================================================
 
 source flow/common.tcl
+
+# The slow corner alone, as at sign-off, so that the divided clocks take
+# their own corner's latency. Fast-corner hold is repaired in a session of
+# its own on these global routes (grt_fast.tcl).
+read_db $build_dir/4_5_repair_shift.odb
+define_corners slow
+read_liberty -corner slow $cell_lib(slow)
+foreach lib $macro_libs(slow) { read_liberty -corner slow $lib }
+set ::scan_enable_free 1
 set ::clock_tree_built 1
-load_stage 4_5_repair_shift
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 set block   [ord::get_db_block]
@@ -40,12 +50,7 @@ utl::info FLW 70 "$trunks clock trunk nets on the clock_trunk rule"
 # Global routing
 # =============================================================================
 
-# Metal2 and Metal3 carry most of the pin access, so they are reserved more.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_layers
 
 set congestion_file $reports/5_1_grt_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $congestion_file \
@@ -65,10 +70,49 @@ if {$overflow} {
 }
 
 # =============================================================================
+# Repair with global-route parasitics
+# =============================================================================
+
+# Run route-01 went from -0.18 ns after the tree to -2.0 ns at global route
+# and -5.1 ns at sign-off without a repair here: gates placed beside a
+# macro drove routes that detour round it (up to 400 fF from an o21ai_1).
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+repair_timing -hold -hold_margin $grt_hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+
+foreach file [list $reports/5_1_grt_congestion_design.rpt $reports/5_1_grt_congestion_timing.rpt] {
+    if {[file exists $file]} {
+        set stream [open $file]
+        set overflow [regexp {<item>} [read $stream]]
+        close $stream
+        if {$overflow} {
+            save_image -resolution 1.0 $reports/5_1_grt_congestion.png
+            save_stage 5_1_grt_overflow
+            utl::error FLW 72 "global routing overflows after repair, see $file"
+        }
+    }
+}
+
+# =============================================================================
 # Antenna repair
 # =============================================================================
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Run route-01 repaired with a margin of 20% and left 20 nets over the
+# ratio after detailed routing, worst 375.8 against 200.
+repair_antennas sg13g2_antennanp -iterations 10 -ratio_margin 40
 check_placement -verbose
 global_connect
 

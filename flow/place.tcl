@@ -7,6 +7,54 @@ load_stage 2_4_pdn
 set_dont_use $dont_use_cells
 
 # =============================================================================
+# SRAM capture registers
+# =============================================================================
+
+# A register that takes an SRAM output on its D pin goes to the row beside
+# that pin. Left to the placer, the capture registers of the lower cache
+# half sat 300 um away, in the upper half's channel (run route-01): their
+# A_DOUT nets reached 270 fF against the 64 fF limit and their leaf clock
+# nets broke the clock-pin slew limit. Moved after global placement, their
+# fanout stayed behind in the upper channel and global routing overflowed
+# at the ends of the macro columns (run place-09). So they are fixed at the
+# pins ahead of the placement that follows the pins, which then places
+# their fanout around them, and released for legalization afterwards.
+proc place_captures {status} {
+    global halo_pin_side row_height
+    set block [ord::get_db_block]
+    set gap [ord::microns_to_dbu [expr {$halo_pin_side + 0.5 * $row_height}]]
+    set moved 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$macro getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} continue
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "D"} continue
+                set flop [$load getInst]
+                set master [$flop getMaster]
+                set x [expr {$pin_x - [$master getWidth] / 2}]
+                if {$pin_y < $middle} {
+                    set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+                } else {
+                    set y [expr {[$box yMax] + $gap}]
+                }
+                $flop setLocation $x $y
+                $flop setPlacementStatus $status
+                lappend ::capture_registers $flop
+                incr moved
+            }
+        }
+    }
+    utl::info FLW 41 "$moved capture registers moved beside their SRAM pins"
+}
+
+# =============================================================================
 # Global placement
 # =============================================================================
 
@@ -16,17 +64,21 @@ buffer_ports -inputs -outputs
 # same edge regions as at the floorplan.
 global_placement -skip_io -density $place_density
 place_warp_pins
+set capture_registers {}
+place_captures FIRM
 
 # Not timing-driven: that mode stops on an assertion in the timer
 # (std::vector<sta::Delay> index) on this netlist.
 global_placement -density $place_density
+foreach flop $capture_registers { $flop setPlacementStatus PLACED }
+
 estimate_parasitics -placement
 
 # =============================================================================
 # Repair and legalization
 # =============================================================================
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 save_stage 3_1_place_repaired
@@ -62,7 +114,7 @@ if {[llength $chained] > 0} {
 }
 
 # Slew and capacitance left over by the timing moves
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 detailed_placement
 optimize_mirroring

@@ -62,7 +62,7 @@ set hold_margin 0.08
 if {"hold" in $checks} {
     repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 }
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 detailed_placement
 check_placement -verbose

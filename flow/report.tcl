@@ -18,6 +18,7 @@ foreach lib $macro_libs($corner) { read_liberty -corner $corner $lib }
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
+restore_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set stem $reports/6_final_${mode}_$corner
 

@@ -4,15 +4,20 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_fill
+load_stage 5_1_2_grt_fast
 
 set reports $build_dir/reports
 file mkdir $reports
 
+# One detailed route. A second, incremental one on this database (for
+# diodes or timing repair after routing) read back the router's own jogs at
+# off-track pins as errors (DRT-1010, non-orthogonal wire) and, with those
+# nets torn up, ran past 250,000 violations, so antennas are repaired at
+# global route with a wide margin instead.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/5_3_route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -save_guide_updates -verbose 1
 
-check_antennas -report_file $reports/5_3_route_antenna.rpt
+check_antennas -report_file $reports/5_2_route_antenna.rpt
 global_connect
 
-save_stage 5_3_route
+save_stage 5_2_route

@@ -118,3 +118,11 @@ set pdn_macro_m5_offset 10.0
 set place_density   0.62
 set setup_margin    0.0
 set tns_end_percent 100
+# Margins on Liberty's slew and capacitance limits. Against the sign-off
+# extraction of run route-01, nets estimated above 50 fF came out 1.33 times
+# larger on the whole and 2.1 times at the 90th percentile.
+set slew_margin     20
+# Hold margin at global route, at both corners; at the slow corner the SRAM inputs
+# need 0.85 to 1.4 ns of hold
+set grt_hold_margin 0.05
+set cap_margin      20
