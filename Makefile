@@ -102,11 +102,11 @@ repair-shift: repair-fast
 	$(call stage,4_5_repair_shift,$(BUILD)/4_5_repair_shift.odb,$(REPAIR) $(SHIFT_SDC) flow/shift_repair.sdc $(BUILD)/4_4_repair_fast.odb,WARP_STAGE=4_5_repair_shift WARP_INPUT=4_4_repair_fast WARP_CORNER=fast WARP_CHECKS=hold WARP_SDC=flow/shift_repair.sdc $(OPENROAD_RUN) flow/repair.tcl)
 
 grt: repair-shift
-	$(call stage,5_1_grt,$(BUILD)/5_1_grt.odb,flow/grt.tcl $(COMMON) $(SDC) $(BUILD)/4_5_repair_shift.odb,$(OPENROAD_RUN) flow/grt.tcl)
+	$(call stage,5_1_grt,$(BUILD)/5_1_grt.odb,flow/grt.tcl flow/global_route.tcl $(COMMON) $(SDC) $(BUILD)/4_5_repair_shift.odb,$(OPENROAD_RUN) flow/grt.tcl)
 
 # Hold at the fast corner with global-route parasitics, one corner a session
 grt-fast: grt
-	$(call stage,5_1_2_grt_fast,$(BUILD)/5_1_2_grt_fast.odb,flow/grt_fast.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/grt_fast.tcl)
+	$(call stage,5_1_2_grt_fast,$(BUILD)/5_1_2_grt_fast.odb,flow/grt_fast.tcl flow/global_route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/grt_fast.tcl)
 
 route: grt-fast
 	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,$(OPENROAD_RUN) flow/route.tcl)
@@ -153,6 +153,8 @@ scan-sim:
 
 SIGNOFF_CONFIG ?= signoff/warp.toml
 SIGNOFF_OUT    ?= build/signoff
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS  ?=
 
 # Reference model, its unit checks and the interpolation check (R8)
 model:
@@ -195,7 +197,7 @@ clock-report:
 # Every step runs, and any failure fails the target.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source flow/global_route.tcl
 
 # The slow corner alone, as at sign-off, so that the divided clocks take
 # their own corner's latency. Fast-corner hold is repaired in a session of
@@ -84,27 +85,16 @@ report_tns -digits 3
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
 repair_timing -hold -hold_margin $grt_hold_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion
 
-foreach file [list $reports/5_1_grt_congestion_design.rpt $reports/5_1_grt_congestion_timing.rpt] {
-    if {[file exists $file]} {
-        set stream [open $file]
-        set overflow [regexp {<item>} [read $stream]]
-        close $stream
-        if {$overflow} {
-            save_image -resolution 1.0 $reports/5_1_grt_congestion.png
-            save_stage 5_1_grt_overflow
-            utl::error FLW 72 "global routing overflows after repair, see $file"
-        }
-    }
-}
+full_global_route 5_1_grt_repaired
 
 # =============================================================================
 # Antenna repair

@@ -7,6 +7,7 @@
 # the database of the slow-corner stage.
 
 source flow/common.tcl
+source flow/global_route.tcl
 
 read_db $build_dir/5_1_grt.odb
 define_corners fast
@@ -29,15 +30,8 @@ report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $grt_hold_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_2_grt_fast_congestion.rpt
-
-set file $reports/5_1_2_grt_fast_congestion.rpt
-if {[file exists $file]} {
-    set stream [open $file]
-    set overflow [regexp {<item>} [read $stream]]
-    close $stream
-    if {$overflow} { utl::error FLW 76 "global routing overflows after hold repair, see $file" }
-}
+global_route -end_incremental -allow_congestion
+full_global_route 5_1_2_grt_fast
 
 check_placement -verbose
 global_connect
