@@ -592,3 +592,15 @@ vertex row                   52 clk_mesh cycles x (W + 1)           <= 128 W
 
 The SRAM figure leaves the wire from the macro pin and the capture
 register's setup time, so the capture registers must sit at the pins.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at its state of commit ``c0f7c2d`` (the start-address
+addend register), the RTL that run route-03 routed. A
+later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, named in its commit message and in the run record that
+follows it; the bench, coverage, mutants and gate-level simulation are run
+again on the changed RTL before it is routed. Timing misses that the flow
+can close (placement, clock trees, buffering, constraints) are not reasons
+for an RTL change.

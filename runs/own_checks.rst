@@ -32,6 +32,14 @@ input, to show that it can fail. The table gives the results.
      - ``python3 model/check_interp.py``
      - largest error 1/32 pixel
      - ``--truncated-steps``: largest error 15.77 pixel, exit 1
+   * - crossing and clock-tree report
+     - ``flow/clock_report.tcl`` (run by ``make signoff`` and ``make clock-report``)
+     - see ``route_03.rst``
+     - place-09's tree (estimated wires): 8 misses (insertion, skew, crossing skew, unconstrained ends), exit 1; a missing SPEF: ``FLW-0040 cannot read``, exit 1
+   * - scan shift simulation (R10)
+     - ``make scan-sim``
+     - see ``route_03.rst``
+     - route-01's netlist with one scan input rewired: chain 4, 539 bits wrong, exit 1
 
 The floorplan check also found a real fault on its first full run: 4,575
 repair buffers added after the power grid had no supply connection

@@ -11,9 +11,10 @@ Run records
 
 The table lists the runs that decided something. Placement figures are at
 the slow corner in func mode, with ideal clocks, scan flops, clock gates,
-5% derates and the specification's uncertainties. Hold, overflow and DRC
-come from route-01's sign-off run, the only routed run; DRC counts the
-router's markers. Area is the placed standard-cell area.
+5% derates and the specification's uncertainties. For routed runs, WNS,
+TNS and hold come from the sign-off run on the extracted layout; where a
+run stopped earlier, the stage is named. DRC counts the router's markers.
+Area is the placed standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +169,76 @@ router's markers. Area is the placed standard-cell area.
      - 0
      - 944,001
      - first pass to GDS, misses in signoff/pending
+   * - place-09
+     - global route
+     - slot 1 registers
+     - -0.337 (placed)
+     - -2.289 (placed)
+     -
+     - stopped
+     -
+     - 880,082
+     - capture registers moved after placement crowd the macro column ends
+   * - place-10
+     - clock tree
+     - slot 1 registers
+     -
+     -
+     -
+     - 79 edges
+     -
+     -
+     - tree settings (200 um, buf_16, 120 um clusters); adjustments 0.4 / 0.3
+   * - route-02
+     - detailed route
+     - slot 1 registers
+     - -1.352 (global route)
+     - -26.054 (global route)
+     - +0.051 fast
+     - 0
+     - stopped
+     -
+     - start-address adder path calls for an RTL change
+   * - fn-06
+     - function
+     - addend register
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage 99.8% and 98.2%, mutants 100% and 95% (one equivalent survivor)
+   * - place-11
+     - clock tree
+     - slot 1 registers
+     - -0.365 (placed)
+     -
+     -
+     -
+     -
+     -
+     - capture registers fixed at their pins ahead of placement
+   * - place-12
+     - placement
+     - addend register
+     - -0.018
+     - -0.035
+     -
+     -
+     -
+     - 882,883
+     - start-address path closed at placement
+   * - route-03
+     - detailed route
+     - addend register
+     - -0.668 (global route)
+     - -11.558 (global route)
+     - +0.036 fast (global route)
+     - 0
+     - 74 (first attempt, stopped)
+     - 882,883
+     - bounded router iterations; routing again
 
 The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
 in every run. The records below give the causes and fixes.
@@ -179,3 +250,4 @@ in every run. The records below give the causes and fixes.
 - ``mutants_part_select.rst``: fn-01 to fn-03.
 - ``own_checks.rst``: the project's checks and their failing inputs.
 - ``route_01.rst``: the first pass to GDS.
+- ``route_03.rst``: place-09 to route-03, the second pass, and sign-off run so-03.

@@ -4,6 +4,8 @@
 
 include = "signoff/warp.limits.toml"
 design  = "design.json"
+# A flat 1.86 x 1.33 mm die with 55,000 cells: every tool's time-out times 3
+patience = 3
 
 # -----------------------------------------------------------------------------
 # SRAM macros, kit views and models

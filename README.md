@@ -11,53 +11,63 @@ divided on the block, an asynchronous register clock and a scan clock.
 
 ![Routed design, run route-01](doc/images/warp_routed.png)
 
-The picture shows run route-01: the eight cache macros north around the
+The picture shows run route-01 (older RTL and flow): the eight cache macros north around the
 spine, the two row-memory macros south-west, fill pins north, output pins
 east, register, clock and scan pins west.
 
 ## Status
 
-The design has been routed to GDS once (run route-01, from an RTL older
-than the current one) and is **not signed off**; `signoff/pending` lists
-every miss with its figure. The table
-gives each target against its measured figure and the run that gave it.
-Figures at placement use ideal clocks and estimated wires.
+The frozen RTL (specification Section 12) is in detailed routing in run
+route-03; its first attempt ran the router's guide-tile iterations for
+over 40 minutes without moving its last 74 markers and was stopped, so the
+router now ends after its eight optimization iterations. The design is
+**not signed off**. The last full sign-off run is route-01's, on an older
+RTL and flow, and `signoff/pending` lists its misses with their figures. The table gives each target
+against its measured figure and the run that gave it. Figures at placement
+use ideal clocks and estimated wires; figures marked "est." rest on
+estimated wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-05, bench `workload` |
-| Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-05, bench `narrow` |
-| clk_mem setup, slow corner, placed | slack >= 0 | -0.352 ns on the current RTL (+0.022 ns before the filter's slot 1 registers) | place-08 (place-07) |
-| clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | +0.059 / +1.483 / +11.401 ns | place-08 |
-| Setup and hold after routing, sign-off extraction | slack >= 0 | setup -5.12 ns (slow, SRAM address), hold -0.181 ns (fast), shift hold -1.73 ns | route-01 |
-| Insertion delay clk_mem family / clk_cfg, slow | 3.0 / 2.7 ns | 4.14 / 1.85 ns | route-01 clock report |
-| Skew within clk_pix / clk_mesh / clk_cfg, slow | 0.6 ns | 0.37 / 0.37 / 0.31 ns (crossing bounds 3.1 to 3.3 ns) | route-01 clock report |
-| Scan shift through all eight chains | bit for bit | 15,654 bits pass | route-01 scan-sim |
-| Starting utilization, aspect | 52%, 1.4:1 | 52%, 1836.48 x 1311.66 um | place-07 |
-| Utilization after placement | | 57.9% | place-07 |
+| Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-06, bench `workload` |
+| Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-06, bench `narrow` |
+| clk_mem setup, slow corner, placed | slack >= 0 | -0.018 ns (TNS -0.035 ns, 2 endpoints) | place-12 |
+| clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | +0.059 / +2.305 / +10.103 ns | place-12 |
+| Setup / hold after the tree and repair, est. | slack >= 0 | setup -0.037 ns slow; hold +0.061 slow, +0.078 fast, +0.080 ns shift | route-03 repair stages |
+| Setup at global route after repair, slow, est. | slack >= 0 | clk_mem -0.668 ns, clk_pix -0.593 ns (TNS -11.6 ns); no overflow | route-03 global route |
+| Setup and hold after routing, sign-off extraction | slack >= 0 | route-01: setup -5.12 ns slow, hold -0.181 ns fast, shift hold -1.73 ns (older RTL and flow) | route-01 |
+| Insertion delay clk_mem / clk_pix / clk_mesh, slow, est. | 3.0 ns | 3.82 / 3.71 / 3.74 ns (fast 1.83 / 1.78 / 1.81 ns) | route-03 clock report, global-route database |
+| Insertion delay clk_cfg, slow, est. | 2.7 ns | 1.70 ns | route-03 clock report |
+| Skew within clk_mem / clk_pix / clk_mesh / clk_cfg, slow, est. | 0.6 ns | 0.44 / 0.33 / 0.12 / 0.18 ns | route-03 clock report |
+| Crossing skew, worst ordered pair, slow / fast, est. | 0.6 ns | 0.75 ns (clk_mesh to clk_pix) / 0.32 ns | route-03 clock report |
+| Shift-mode tree alignment, latest sinks, slow, est. | | 4.97 / 5.10 / 4.99 / 5.02 ns (clk_mem / clk_pix / clk_mesh / clk_cfg) | route-03 shift-tree stage |
+| Scan shift through all eight chains | bit for bit | 15,654 bits pass (route-01 netlist) | route-01 scan-sim |
+| Starting utilization, aspect | 52%, 1.4:1 | 52%, 1836.48 x 1311.66 um | check-floorplan on place-12 |
+| Utilization after placement | | 58.0% | place-12 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | check-floorplan |
-| Static IR drop | 2.5% per rail | not judged (workload fails on route-01's netlist) | route-01 |
-| Size | about 31,000 cells (estimate) | about 38,100 logic and flop cells, 46,635 with tie cells | place-07 synthesis |
-| Line and branch coverage | 90% | 99.8% lines, 98.2% branches | fn-05 |
-| Mutants caught | 26 of 30, 14 of 20 control | all caught | fn-05 |
-| Gate-level simulation, synthesized netlist | every run from three random starts and all ones | 12 of 12 runs pass | gs-02 |
+| Static IR drop | 2.5% per rail | not judged yet | route-01 (stopped) |
+| Size | about 31,000 cells (estimate) | 48,895 cells in the synthesized netlist, 53,325 after placement repair | place-12 |
+| Line and branch coverage | 90% | 99.8% lines, 98.2% branches | fn-06 |
+| Mutants caught | 26 of 30, 14 of 20 control | 100% and 95% (one survivor, equivalent by reasoning) | fn-06 |
+| Gate-level simulation | every run from three random starts and all ones | 12 of 12 runs pass on the synthesized netlist of the RTL before the addend register | gs-02 |
 | Sample latency | 7 clk_mem cycles | 6 | specification Section 8 |
 
-Run records are in `runs/`, with the table in `runs/runs.rst`. The
-specification (`doc/specification.rst`) derives the core size, the macro
-rows and the timing budgets in its Section 11.
+Run records are in `runs/`, with the table in `runs/runs.rst`; the second
+pass and its causes are in `runs/route_03.rst`. The specification
+(`doc/specification.rst`) derives the core size, the macro rows and the
+timing budgets in its Section 11 and declares the RTL freeze in Section 12.
 
 Closed: the specification and interface, the review table
 (`doc/design_review.rst`), the bit-exact reference model and its cases, the
-full RTL, the testbench (twelve runs), the constraints of both modes, and the
-flow through placement with scan flops and the power grid.
+RTL (frozen), the testbench (twelve runs), coverage in CI, the constraints
+of both modes, and the flow to GDS with scan chains, clock trees lined up
+in both modes, repair at global route and both corners.
 
-Open: a routed pass of the current RTL, closure of the misses in
-`signoff/pending` (slow-corner setup into the SRAMs, hold in shift mode,
-clock insertion, electrical and antenna), DRC, power and IR drop, and RTL
-freeze. The crossing and clock-tree report (`flow/clock_report.tcl`), the
-scan shift simulation and `make signoff` exist and have run on route-01. The bench does not toggle clk_scan, and gate-level simulation has
-run on the synthesized netlist only.
+Open: the routed pass of the frozen RTL (route-03) and its full sign-off
+run; then closure of what that run finds. At global route, setup still
+missed by 0.668 ns (clk_mem, filter crossbar) and 0.593 ns (clk_pix, blend),
+and the estimated clock insertion is 3.7 to 3.8 ns against 3.0 ns at the
+slow corner, with crossing skew up to 0.75 ns against 0.6 ns.
 
 ## Tools
 
@@ -82,9 +92,9 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make place` | synthesis, floorplan, macros and pins, scan flops, grid, placement |
 | `make check-floorplan` | floorplan, pin, layer, supply and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make final` | chains, clock trees, repair, routing, fill and GDS |
+| `make final` | chains, clock trees, shift-mode tree alignment, repair, global routing with repair at both corners, routing, fill and GDS |
 | `make scan-sim` | alternating pattern through every scan chain |
-| `make signoff` | full sign-off run, then the project's own checks |
+| `make signoff` | everything from synthesis to GDS, the full sign-off run, then the project's own checks (scan shift simulation, four-state reset check, divider proof, crossing and clock-tree report at both corners); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Each flow stage writes its database to `build/warp` and is redone when the
 content of its inputs changes. `NUM_THREADS` (default 8) pins the thread
