@@ -138,5 +138,25 @@ place-12 and route-03
     iteration to 86 after the eighth (85 minutes at 8 threads). The
     guide-tile iterations that followed ran on one thread, 22 and 17
     minutes each, and left 74 markers; the run was stopped in the tenth.
-    ``flow/route.tcl`` now ends the router after its eight optimization
-    iterations, and route-03 was routed again with that bound.
+    ``flow/route.tcl`` now ends the router after iteration 8, and route-03
+    was routed again with that bound: 74 markers, 85 antenna nets.
+
+3. Sign-off run so-03
+=====================
+
+``signoff run signoff/warp.toml --record`` ran in full (10:35 to 12:33,
+DRC 7,033 s): SIGNOFF FAIL. Passed: lock, design, size, bench, crossings,
+coverage, equiv, placement, parasitics, corners, grid, macros, mutants,
+exceptions. Misses, each in ``signoff/pending``: setup -2.471 ns slow
+(106 endpoints, filter crossbar), hold -0.013 ns fast and -0.192 ns in
+shift mode; 42 slew pins, 5 capacitance pins, one clock root with fanout
+16; the divider flops' shift-mode port skew (2.72 ns); 85 antenna nets;
+routing, DRC (19) and LVS (9 shorts) in one region at the west end of the
+lower cache channel; the scan_in func budget (sdc). Structure failed on
+seven constant fill-port bits that the configuration now allows (a
+``--only structure`` run then passed). gatesim, rtl, power (24.38 mW) and
+IR (0.15% / 0.28%) passed under stale pending rows, which are removed.
+The own clock report with so-03's parasitics: insertion 3.69 / 3.61 /
+3.58 / 1.76 ns slow, skew at most 0.47 ns, crossing skew up to 0.68 ns and
+clk_pix to clk_mem setup -0.532 ns slow; all within limits at the fast
+corner. The scan shift simulation passed 15,877 bits on all eight chains.

@@ -232,13 +232,13 @@ Area is the placed standard-cell area.
    * - route-03
      - detailed route
      - addend register
-     - -0.668 (global route)
-     - -11.558 (global route)
-     - +0.036 fast (global route)
+     - -2.471
+     -
+     - -0.192 shift
      - 0
-     - 74 (first attempt, stopped)
+     - 74
      - 882,883
-     - bounded router iterations; routing again
+     - full sign-off so-03: SIGNOFF FAIL, misses in signoff/pending
 
 The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
 in every run. The records below give the causes and fixes.

@@ -50,6 +50,11 @@ stage = "layout"
 reason = "the chains are stitched by location after placement, and scan_out, tied low in the RTL, is driven by the chain ends"
 
 [[allow]]
+what = "constant_output"
+names = ["fill_req_addr[0]", "fill_req_addr[1]", "fill_req_addr[2]", "fill_req_len[4]", "fill_req_len[5]", "fill_req_len[6]", "fill_req_len[7]"]
+reason = "requests are 8-byte aligned and 8 or 10 beats long (interface, Section 5.1), so these bits are 0 by the port's definition"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock tree to another, open while the launching clock is low"

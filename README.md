@@ -9,20 +9,20 @@ bilinear filter, and a seam blender mixes two cameras. It is implemented
 flat on IHP SG13G2 at 136.5 MHz (clk_mem), with clk_pix and clk_mesh
 divided on the block, an asynchronous register clock and a scan clock.
 
-![Routed design, run route-01](doc/images/warp_routed.png)
+![Routed design, run route-03](doc/images/warp_routed.png)
 
-The picture shows run route-01 (older RTL and flow): the eight cache macros north around the
+The picture shows run route-03: the eight cache macros north around the
 spine, the two row-memory macros south-west, fill pins north, output pins
 east, register, clock and scan pins west.
 
 ## Status
 
-The frozen RTL (specification Section 12) is in detailed routing in run
-route-03; its first attempt ran the router's guide-tile iterations for
-over 40 minutes without moving its last 74 markers and was stopped, so the
-router now ends after its eight optimization iterations. The design is
-**not signed off**. The last full sign-off run is route-01's, on an older
-RTL and flow, and `signoff/pending` lists its misses with their figures. The table gives each target
+The frozen RTL (specification Section 12) was routed to GDS in run
+route-03 and judged by the full sign-off run so-03 (`make signoff`'s
+command, both modes, three corners, with `--record`). The design is **not
+signed off**: the verdict was SIGNOFF FAIL, with slack, electrical, clocks,
+antenna, routing, LVS, DRC and sdc misses, each in `signoff/pending` with
+its figure and cause. The table gives each target
 against its measured figure and the run that gave it. Figures at placement
 use ideal clocks and estimated wires; figures marked "est." rest on
 estimated wires.
@@ -35,21 +35,23 @@ estimated wires.
 | clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | +0.059 / +2.305 / +10.103 ns | place-12 |
 | Setup / hold after the tree and repair, est. | slack >= 0 | setup -0.037 ns slow; hold +0.061 slow, +0.078 fast, +0.080 ns shift | route-03 repair stages |
 | Setup at global route after repair, slow, est. | slack >= 0 | clk_mem -0.668 ns, clk_pix -0.593 ns (TNS -11.6 ns); no overflow | route-03 global route |
-| Setup and hold after routing, sign-off extraction | slack >= 0 | route-01: setup -5.12 ns slow, hold -0.181 ns fast, shift hold -1.73 ns (older RTL and flow) | route-01 |
+| Setup and hold after routing, sign-off extraction | slack >= 0 | setup -2.471 ns slow (106 endpoints, filter crossbar); hold -0.013 ns fast (2), shift hold -0.192 ns slow (5 input endpoints) | so-03 |
+| Insertion / skew / crossing skew with sign-off parasitics, slow | 3.0 / 0.6 / 0.6 ns | 3.69 / 3.61 / 3.58 ns; 0.47 / 0.44 / 0.16 ns; 0.68 ns worst (fast: 1.55 ns, 0.20 ns) | so-03 clock report |
+| Routing, DRC, LVS | clean | 74 router markers, 19 deck errors, 9 LVS shorts, one region | route-03, so-03 |
 | Insertion delay clk_mem / clk_pix / clk_mesh, slow, est. | 3.0 ns | 3.82 / 3.71 / 3.74 ns (fast 1.83 / 1.78 / 1.81 ns) | route-03 clock report, global-route database |
 | Insertion delay clk_cfg, slow, est. | 2.7 ns | 1.70 ns | route-03 clock report |
 | Skew within clk_mem / clk_pix / clk_mesh / clk_cfg, slow, est. | 0.6 ns | 0.44 / 0.33 / 0.12 / 0.18 ns | route-03 clock report |
 | Crossing skew, worst ordered pair, slow / fast, est. | 0.6 ns | 0.75 ns (clk_mesh to clk_pix) / 0.32 ns | route-03 clock report |
 | Shift-mode tree alignment, latest sinks, slow, est. | | 4.97 / 5.10 / 4.99 / 5.02 ns (clk_mem / clk_pix / clk_mesh / clk_cfg) | route-03 shift-tree stage |
-| Scan shift through all eight chains | bit for bit | 15,654 bits pass (route-01 netlist) | route-01 scan-sim |
+| Scan shift through all eight chains | bit for bit | 15,877 bits pass on 8 chains, longest 952 | route-03 scan-sim |
 | Starting utilization, aspect | 52%, 1.4:1 | 52%, 1836.48 x 1311.66 um | check-floorplan on place-12 |
 | Utilization after placement | | 58.0% | place-12 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | check-floorplan |
-| Static IR drop | 2.5% per rail | not judged yet | route-01 (stopped) |
+| Static IR drop | 2.5% per rail | 0.15% VDD, 0.28% VSS, at 24.38 mW | so-03 |
 | Size | about 31,000 cells (estimate) | 48,895 cells in the synthesized netlist, 53,325 after placement repair | place-12 |
 | Line and branch coverage | 90% | 99.8% lines, 98.2% branches | fn-06 |
 | Mutants caught | 26 of 30, 14 of 20 control | 100% and 95% (one survivor, equivalent by reasoning) | fn-06 |
-| Gate-level simulation | every run from three random starts and all ones | 12 of 12 runs pass on the synthesized netlist of the RTL before the addend register | gs-02 |
+| Gate-level simulation | every run from three random starts and all ones | passes on the synthesized and final netlists | so-03 |
 | Sample latency | 7 clk_mem cycles | 6 | specification Section 8 |
 
 Run records are in `runs/`, with the table in `runs/runs.rst`; the second
@@ -63,11 +65,12 @@ RTL (frozen), the testbench (twelve runs), coverage in CI, the constraints
 of both modes, and the flow to GDS with scan chains, clock trees lined up
 in both modes, repair at global route and both corners.
 
-Open: the routed pass of the frozen RTL (route-03) and its full sign-off
-run; then closure of what that run finds. At global route, setup still
-missed by 0.668 ns (clk_mem, filter crossbar) and 0.593 ns (clk_pix, blend),
-and the estimated clock insertion is 3.7 to 3.8 ns against 3.0 ns at the
-slow corner, with crossing skew up to 0.75 ns against 0.6 ns.
+Open: closure of so-03's misses: setup on the filter crossbar from the
+capture registers (-2.47 ns), a routing hotspot at the west end of the
+lower cache channel (shorts, DRC, LVS), 85 antenna nets after detailed
+routing, 42 slew pins, one gated clock root with fanout 16, clock
+insertion 3.6 to 3.7 ns against 3.0 ns, and the divider flops' shift-mode
+port skew.
 
 ## Tools
 
