@@ -85,17 +85,15 @@ set_output_delay {*}$mem_arrival -max [expr {0.40 * $mem_period}] $out_outputs
 set_output_delay {*}$mem_arrival -min 0.0 $out_outputs
 
 # =============================================================================
-# Scan ports in func mode
+# Scan ports in func mode (clk_mem, 40%)
 # =============================================================================
 
 # With scan_en low, scan_in reaches only the scan inputs of the chain heads,
 # which the flops do not select, and scan_out follows the functional flop at
-# each chain's end. scan_in is timed from the mean clk_mem arrival with no
-# outside delay, so that every chain head, whose scan input check is off in
-# this mode, still has an arrival and a clock; heads on clk_cfg fall under
-# the clk_cfg crossing bound below. scan_out keeps the bound of the
-# asynchronous ports.
-set_input_delay {*}$mem_arrival -max 0.0 [get_ports scan_in*]
+# each chain's end. scan_in keeps the share of the clock that it has in
+# shift, and heads on clk_cfg fall under the clk_cfg crossing bound below.
+# scan_out keeps the bound of the asynchronous ports.
+set_input_delay {*}$mem_arrival -max [expr {0.40 * $mem_period}] [get_ports scan_in*]
 set_input_delay {*}$mem_arrival -min 0.0 [get_ports scan_in*]
 set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
 # No hold check to scan_out: it has no capturing clock in func mode.

@@ -63,6 +63,15 @@ modes = ["func"]
 input_pct = [0, 45]
 output_pct = [0, 45]
 
+# Scan ports in functional mode: scan_in reaches only the chain heads' scan
+# inputs and scan_out follows each chain's last register; they keep the
+# share that they have in scan shift, of the clock that their delay names
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -79,3 +88,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_pix_cycles_per_pixel"
 max = 1.0
+
+# Outline at RTL freeze: 1.4:1 at 52% starting utilization of the frozen
+# netlist (cells and macros), 1872.48 x 1345.68 um with the die margins
+[[goal]]
+figure = "die_area_um2"
+max = 2520000
