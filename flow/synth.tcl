@@ -20,6 +20,15 @@ if {[info exists ::env(VERTEX_MULTIPLIERS)]} {
 }
 hierarchy -check -top $design_top
 
+# Per-bank crossbar selects
+# They are equal in pairs, and merged they would reach both cache columns
+# from one register again.
+yosys proc
+yosys flatten
+set bank_selects {w:filter.bank[*].select %ci1:+$dff[Q] t:$dff %i}
+yosys select -assert-count 8 {*}$bank_selects
+yosys setattr -set keep 1 {*}$bank_selects
+
 # Generic synthesis, flat
 synth -top $design_top -flatten -noabc -extra-map $adder_map
 opt_clean -purge

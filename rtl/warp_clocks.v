@@ -34,6 +34,7 @@ module warp_clocks (
 );
 
     wire               divider_rst_n;
+    wire               divider_flop_rst_n;
     wire               domain_rst_n;
 
     reg                pix_divider;
@@ -71,6 +72,11 @@ module warp_clocks (
         .rst_out_n     (divider_rst_n)
     );
 
+    // Scan mode bypasses both dividers at the clock muxes, so their flops
+    // are kept out of reset there. Otherwise rst_mem_n would reach two flops
+    // on the clk_mem root, far ahead of the rest of its registers in clk_scan.
+    assign divider_flop_rst_n = divider_rst_n | scan_mode;
+
     // The clk_mesh flop toggles only where the clk_pix flop rises. It is
     // written as an XOR so that synthesis puts no enable, and no clock gate,
     // on a clock source.
@@ -80,8 +86,8 @@ module warp_clocks (
     // RTL simulation captures clk_mem to clk_pix paths as the hardware does.
     // Nothing else reads these two flops.
     /* verilator lint_off BLKSEQ */
-    always @(posedge mem_clk or negedge divider_rst_n) begin
-        if (!divider_rst_n) begin
+    always @(posedge mem_clk or negedge divider_flop_rst_n) begin
+        if (!divider_flop_rst_n) begin
             pix_divider  = 1'b0;
             mesh_divider = 1'b0;
         end else begin

@@ -93,9 +93,6 @@ module warp_filter (
     // words in the capture registers
     reg        capture_read;
     reg        capture_slot;
-    reg        capture_half;
-    reg        capture_x_odd;
-    reg        capture_y_odd;
     reg  [4:0] capture_fx;
     reg  [4:0] capture_fx_rest;
     reg  [4:0] capture_fy;
@@ -134,9 +131,6 @@ module warp_filter (
         latch_fy        <= fy;
 
         capture_slot    <= latch_slot;
-        capture_half    <= latch_half;
-        capture_x_odd   <= latch_x_odd;
-        capture_y_odd   <= latch_y_odd;
         capture_fx      <= latch_fx;
         capture_fx_rest <= 5'd16 - latch_fx;
         capture_fy      <= latch_fy;
@@ -152,12 +146,44 @@ module warp_filter (
     // -------------------------------------------------------------------------
     // Crossbar by parity
     // -------------------------------------------------------------------------
-    wire [127:0] words = capture_half ? cache_rd_q[255:128] : cache_rd_q[127:0];
+    // The crossbar is an AND-OR over the eight banks (bank k of half h is
+    // cache_rd_q[32 * (4 * h + k) +: 32]). Every bank has its own one-hot
+    // select register for each footprint corner, which synthesis keeps apart,
+    // so that the selects stay beside their bank's capture registers. One
+    // shared half select had to reach both cache columns and set the slow
+    // corner's worst setup path (filter.capture_half_reg to filter.p10[11] in
+    // sign-off run so-04).
+    wire [29:0] term00 [0:7];
+    wire [29:0] term01 [0:7];
+    wire [29:0] term10 [0:7];
+    wire [29:0] term11 [0:7];
 
-    wire [1:0] bank00 = {capture_y_odd, capture_x_odd};
-    wire [1:0] bank01 = {capture_y_odd, !capture_x_odd};
-    wire [1:0] bank10 = {!capture_y_odd, capture_x_odd};
-    wire [1:0] bank11 = {!capture_y_odd, !capture_x_odd};
+    genvar k;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : bank
+            wire       half_match = latch_half == k[2];
+            reg  [3:0] select;
+
+            // corners 00, 01, 10 and 11 read bank {y, x}, {y, !x}, {!y, x}, {!y, !x}
+            always @(posedge clk) begin
+                select[0] <= half_match && {latch_y_odd, latch_x_odd} == k[1:0];
+                select[1] <= half_match && {latch_y_odd, !latch_x_odd} == k[1:0];
+                select[2] <= half_match && {!latch_y_odd, latch_x_odd} == k[1:0];
+                select[3] <= half_match && {!latch_y_odd, !latch_x_odd} == k[1:0];
+            end
+
+            assign term00[k] = {30{select[0]}} & cache_rd_q[32 * k +: 30];
+            assign term01[k] = {30{select[1]}} & cache_rd_q[32 * k +: 30];
+            assign term10[k] = {30{select[2]}} & cache_rd_q[32 * k +: 30];
+            assign term11[k] = {30{select[3]}} & cache_rd_q[32 * k +: 30];
+        end
+    endgenerate
+
+    wire [29:0] corner00 = term00[0] | term00[1] | term00[2] | term00[3] | term00[4] | term00[5] | term00[6] | term00[7];
+    wire [29:0] corner01 = term01[0] | term01[1] | term01[2] | term01[3] | term01[4] | term01[5] | term01[6] | term01[7];
+    wire [29:0] corner10 = term10[0] | term10[1] | term10[2] | term10[3] | term10[4] | term10[5] | term10[6] | term10[7];
+    wire [29:0] corner11 = term11[0] | term11[1] | term11[2] | term11[3] | term11[4] | term11[5] | term11[6] | term11[7];
 
     reg  [29:0] p00;
     reg  [29:0] p01;
@@ -166,10 +192,10 @@ module warp_filter (
 
     always @(posedge clk) begin
         if (capture_read) begin
-            p00 <= words[32 * bank00 +: 30];
-            p01 <= words[32 * bank01 +: 30];
-            p10 <= words[32 * bank10 +: 30];
-            p11 <= words[32 * bank11 +: 30];
+            p00 <= corner00;
+            p01 <= corner01;
+            p10 <= corner10;
+            p11 <= corner11;
         end
     end
 
