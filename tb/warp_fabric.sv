@@ -27,6 +27,7 @@ module warp_fabric (
     int  mesh_step       = 0;      // mesh latency falls by this a burst when positive
     int  stall_percent   = 0;
     int  gap_percent     = 0;
+    int  box_gap         = 0;      // idle cycles after each box row
     bit  long_runs       = 0;
     bit  keep_queue      = 0;
     int  max_outstanding = 16;
@@ -122,6 +123,7 @@ module warp_fabric (
     int        quiet          = 0;    // edges with fill_rsp_valid low since release
     bit        quiet_done     = 0;
     bit        ready_reported = 0;
+    int        gap_left       = 0;
     int        run_left       = 0;
     bit        run_high       = 1;
     int        mesh_count     = 0;
@@ -332,6 +334,7 @@ module warp_fabric (
         if (!rst_n && !keep_queue) begin
             queue.delete();
             beat = 0;
+            gap_left = 0;
             stray_out = 0;
             fill_rsp_valid <= 1'b0;
             fill_rsp_last  <= 1'b0;
@@ -349,6 +352,8 @@ module warp_fabric (
                 if (queue[0].box_index >= 0 && queue[0].tag == frame_tag
                         && queue[0].epoch == epoch)
                     box_done_cycle.push_back(cycle);
+                if (queue[0].box_index >= 0)
+                    gap_left = box_gap;
                 void'(queue.pop_front());
                 beat = 0;
             end else begin
@@ -359,7 +364,11 @@ module warp_fabric (
         // next beat, unless the current one is still held
         if (fill_rsp_valid && !fill_rsp_ready)
             return;
-        if (queue.size() == 0 && stray_after >= 0 && box_seen > stray_after) begin
+        if (gap_left > 0) begin
+            gap_left--;
+            fill_rsp_valid <= 1'b0;
+            fill_rsp_last  <= 1'b0;
+        end else if (queue.size() == 0 && stray_after >= 0 && box_seen > stray_after) begin
             stray_after = -1;
             stray_out = 1;
             fill_rsp_valid <= 1'b1;

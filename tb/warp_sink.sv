@@ -35,6 +35,7 @@ module warp_sink (
     longint    first_cycle    = 0;
     longint    last_cycle     = 0;
     longint    block_first_cycle [$];
+    longint    block_last_cycle  [$];
 
     bit        checks_armed   = 0;
     int        errors         = 0;
@@ -69,6 +70,7 @@ module warp_sink (
         first_cycle = 0;
         last_cycle  = 0;
         block_first_cycle.delete();
+        block_last_cycle.delete();
     endtask
 
     task automatic disarm();
@@ -142,6 +144,8 @@ module warp_sink (
             first_cycle = cycle;
         if (count % 256 == 0)
             block_first_cycle.push_back(cycle);
+        if (count % 256 == 255)
+            block_last_cycle.push_back(cycle);
         last_cycle = cycle;
         count++;
         if (count == expected_count)

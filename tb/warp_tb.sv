@@ -1093,60 +1093,92 @@ module warp_tb;
             end
     endtask
 
-    // The margin of a block is the span from the end of its fill to its first
-    // output beat, less the same span for block 0, whose output can only
-    // wait for its fill.
-    task automatic measure_fill(input string label, inout longint worst, inout longint nearest);
+    // A seam block's data is needed at its first read, 512 cycles after block
+    // n - 2 frees its half, and its fill ends with its last box beat. The free
+    // is placed 7 cycles before block n - 2's last output beat (edge 3 of the
+    // pixel pipeline against edge 10), so out_ready must stay high.
+    localparam int BLOCK_CYCLES = 512;
+    localparam int FILL_BUDGET  = 478;
+    localparam int FREE_TO_BEAT = 7;
+
+    task automatic measure_fill(input string label, input bit bound, inout longint worst_margin,
+                                inout longint worst_fill, inout longint nearest);
         int     rows [$];
         int     row_end = 0;
-        longint latency;
-        longint margin;
+        int     seam    = 0;
+        longint freed;
+        longint fill_end;
+        longint first_row;
         longint ahead;
 
         box_rows_per_block(rows);
         foreach (rows[n])
             row_end += rows[n];
-        if (row_end != fabric.box_done_cycle.size() || rows.size() != sink.block_first_cycle.size()) begin
-            error($sformatf("%s: %0d box rows from the mesh, %0d returned, %0d blocks", label,
-                            row_end, fabric.box_done_cycle.size(), sink.block_first_cycle.size()));
+        if (row_end != fabric.box_done_cycle.size() || row_end != fabric.box_accept_cycle.size()
+                || rows.size() != sink.block_first_cycle.size()
+                || rows.size() != sink.block_last_cycle.size()) begin
+            error($sformatf("%s: %0d box rows from the mesh, %0d accepted, %0d returned, %0d and %0d blocks",
+                            label, row_end, fabric.box_accept_cycle.size(), fabric.box_done_cycle.size(),
+                            sink.block_first_cycle.size(), sink.block_last_cycle.size()));
             return;
         end
 
-        row_end = rows[0];
-        latency = sink.block_first_cycle[0] - fabric.box_done_cycle[row_end - 1];
-        for (int n = 1; n < rows.size(); n++) begin
+        row_end = 0;
+        foreach (rows[n]) begin
             row_end += rows[n];
-            margin = sink.block_first_cycle[n] - fabric.box_done_cycle[row_end - 1] - latency;
-            if (margin < worst)
-                worst = margin;
+            if (rows[n] != 40 || n < 2)
+                continue;
+            seam++;
+            freed     = sink.block_last_cycle[n - 2] - FREE_TO_BEAT;
+            fill_end  = fabric.box_done_cycle[row_end - 1];
+            first_row = fabric.box_accept_cycle[row_end - 40];
 
-            // mesh requests ahead of a seam block's first box row
-            if (rows[n] == 40)
-                foreach (fabric.mesh_accept_cycle[m]) begin
-                    ahead = fabric.box_accept_cycle[row_end - 40] - fabric.mesh_accept_cycle[m];
-                    if (ahead >= 0 && ahead < nearest)
-                        nearest = ahead;
-                end
+            // A box row leaves two cycles after the free at the earliest, so
+            // an earlier one means the free is placed too late.
+            if (first_row - freed < 2)
+                error($sformatf("%s: block %0d box row accepted %0d cycles after its half was freed",
+                                label, n, first_row - freed));
+            if (bound && fill_end - freed > FILL_BUDGET)
+                error($sformatf("%s: seam block %0d filled %0d cycles after its half was freed, budget %0d (margin %0d)",
+                                label, n, fill_end - freed, FILL_BUDGET, freed + BLOCK_CYCLES - fill_end));
+            if (freed + BLOCK_CYCLES - fill_end < worst_margin)
+                worst_margin = freed + BLOCK_CYCLES - fill_end;
+            if (fill_end - freed > worst_fill)
+                worst_fill = fill_end - freed;
+
+            // mesh requests ahead of the first box row
+            foreach (fabric.mesh_accept_cycle[m]) begin
+                ahead = first_row - fabric.mesh_accept_cycle[m];
+                if (ahead >= 0 && ahead < nearest)
+                    nearest = ahead;
+            end
         end
+        if (seam == 0)
+            error($sformatf("%s: no seam block past block 1 to measure", label));
     endtask
 
     task automatic test_mesh_race();
-        longint worst   = 1 << 30;
-        longint nearest = 1 << 30;
-        string  narrow [2] = '{"narrow1", "narrow2"};
+        longint worst_margin   = 1 << 30;
+        longint worst_fill     = -1;
+        longint narrow1_margin = 1 << 30;
+        longint narrow1_fill   = -1;
+        longint nearest        = 1 << 30;
+        string  narrow [2]     = '{"narrow1", "narrow2"};
 
         // Mesh latencies step down by 11 a burst, so mesh bursts land at
         // many offsets against the box rows.
         load_case(case_or("workload"));
         configure();
         fabric.mesh_step = 11;
-        run_frame("mesh_race workload");
+        run_frame({"mesh_race ", case_name});
         report_throughput("pix_cycles_per_pixel", 1);
-        measure_fill("mesh_race workload", worst, nearest);
+        measure_fill({"mesh_race ", case_name}, 1, worst_margin, worst_fill, nearest);
         fabric.mesh_step = 0;
 
         // Narrow frames fetch a mesh row every block row, so their mesh
-        // bursts come close to the seam blocks' box rows.
+        // bursts come close to the seam blocks' box rows. The frame one block
+        // wide is measured but not held to the budget, because its vertex
+        // engine may post a box descriptor after the half is freed.
         foreach (narrow[i]) begin
             load_case(narrow[i]);
             configure();
@@ -1155,14 +1187,23 @@ module warp_tb;
                 run_frame($sformatf("mesh_race %s, mesh latency %0d", narrow[i], latency));
                 if (narrow[i] == "narrow2" && cycles_per_pixel() > 1.0)
                     error($sformatf("narrow2 at %0.4f clk_pix cycles a pixel", cycles_per_pixel()));
-                measure_fill(narrow[i], worst, nearest);
+                if (narrow[i] == "narrow1")
+                    measure_fill(narrow[i], 0, narrow1_margin, narrow1_fill, nearest);
+                else
+                    measure_fill(narrow[i], 1, worst_margin, worst_fill, nearest);
             end
         end
         fabric.mesh_latency = -1;
 
-        $display("NOTE mesh_race: nearest mesh request %0d cycles before a seam block's first box row",
-                 nearest);
-        $display("FIGURE fill_margin_cycles %0d", worst);
+        if (worst_fill < 0) begin
+            error("mesh_race: no seam block fill was measured");
+        end else begin
+            $display("NOTE mesh_race: nearest mesh request %0d cycles before a seam block's first box row",
+                     nearest);
+            $display("NOTE mesh_race: seam fills end at most %0d cycles after the free (budget %0d), narrow1 %0d (margin %0d, not bound)",
+                     worst_fill, FILL_BUDGET, narrow1_fill, narrow1_margin);
+            $display("FIGURE fill_margin_cycles %0d", worst_margin);
+        end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1210,6 +1251,7 @@ module warp_tb;
         void'($value$plusargs("case=%s", case_arg));
         void'($value$plusargs("cases=%s", case_dir));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("box_gap=%d", fabric.box_gap));
         void'($urandom(seed));
         plain_settings();
 
