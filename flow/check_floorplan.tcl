@@ -44,8 +44,10 @@ foreach file [list $placed_db $floorplan_db] {
 # Settings
 # =============================================================================
 
-expect {$core_util == 0.52} "core utilization setting is $core_util, planned 0.52"
-expect {$core_aspect == 1.4} "aspect ratio setting is $core_aspect, planned 1.4"
+expect {$core_width == 1852.32 && $core_height == 1323.0} \
+    "core setting is $core_width x $core_height um, planned 1852.32 x 1323.0"
+set planned_width  $core_width
+set planned_height $core_height
 expect {$signal_layers eq {Metal2 Metal5}} "signal layers setting is $signal_layers"
 expect {$clock_layers eq {Metal2 Metal5}} "clock layers setting is $clock_layers"
 expect {$spine_width == 120.0} "spine setting is $spine_width um, planned 120"
@@ -83,10 +85,14 @@ foreach inst [$floorplan_block getInsts] {
 set core_width  [um [$floorplan_area dx]]
 set core_height [um [$floorplan_area dy]]
 set utilization [expr {$used / (double([$floorplan_area dx]) * [$floorplan_area dy])}]
-expect {[near $utilization $core_util 0.01]} \
-    [format "floorplan utilization %.3f, planned %.2f" $utilization $core_util]
-expect {[near [expr {$core_width / $core_height}] $core_aspect 0.02]} \
-    [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+# The outline was sized at 52% for the frozen netlist; later netlist changes
+# raise utilization a little
+expect {$utilization >= 0.51 && $utilization <= 0.55} \
+    [format "floorplan utilization %.3f, planned 0.52 to 0.55" $utilization]
+expect {[near $core_width $planned_width 0.01] && [near $core_height $planned_height 0.01]} \
+    [format "core %.2f x %.2f um, planned %.2f x %.2f" $core_width $core_height $planned_width $planned_height]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+expect {$die_area <= 2520000.0} [format "die area %.0f um2, at most 2,520,000" $die_area]
 
 expect {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq
         [list [$floorplan_area xMin] [$floorplan_area yMin] [$floorplan_area xMax] [$floorplan_area yMax]]} \

@@ -33,9 +33,8 @@ remove_buffers
 # =============================================================================
 
 lassign [design_areas] cell_count cell_area macro_area
-set core_area   [expr {($cell_area + $macro_area) / $core_util}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+set core_area   [expr {$core_width * $core_height}]
+set core_util   [expr {($cell_area + $macro_area) / $core_area}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -53,8 +53,10 @@ set abc_load        6.0
 # Floorplan
 # =============================================================================
 
-set core_util       0.52
-set core_aspect     1.4
+# Outline fixed at RTL freeze (specification 11.1), so that a netlist change
+# moves utilization and not the outline
+set core_width      1852.32
+set core_height     1323.0
 set core_margin_x   10.08
 set core_margin_y   11.34
 set site_name       CoreSite
