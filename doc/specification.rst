@@ -93,10 +93,12 @@ when all of these hold:
 A seam block needs 400 beats, so the fill of a block ends at most
 64 + 8 + 400 + 6 = 478 clk_mem cycles after its half is freed, against the
 512 clk_mem cycles of a block. The 8 cycles are a mesh burst that may be in
-flight ahead of the box requests. Frames 1 block wide keep the same fill
-margin, and their vertex engine has 128 clk_mesh cycles for two vertices,
-so they are expected to reach the same rate; the sustained 1 x 8 run
-measures it, but the rate is not guaranteed. A 1280 x 768 frame of 983,040
+flight ahead of the box requests. Frames 1 block wide have less margin,
+because their vertex engine has 128 clk_mesh cycles for two vertices and a
+block's box requests can start well after its half is freed. In the
+sustained 1 x 8 run of run fn-07 the fill of block 2 ended 505 cycles after
+its half was freed. That run still reached one pixel per clk_pix cycle, but
+the rate is not guaranteed below 2 blocks wide. A 1280 x 768 frame of 983,040
 pixels then takes 14.4 ms of the 16.7 ms frame time.
 
 The throughput figure is the number of clk_pix cycles from the first to the
@@ -323,6 +325,11 @@ at word
 A fill beat for box row ``ry`` and columns ``rx`` and ``rx + 1`` writes
 both x-parity banks of that row's y parity at the same word.
 
+A read takes one word from each bank of both halves, and the crossbar
+forms the footprint's four corners as an AND-OR over the eight words. Each
+bank has a one-hot select register per corner, loaded with the capture
+registers, so that the selects sit beside their bank.
+
 7.2 Filter arithmetic
 ---------------------
 
@@ -364,7 +371,7 @@ Slot 0 Slot 1   Stage
 ====== ======== =====================================================
 1      2        SRAMs latch the bank addresses
 2      3        capture registers take ``A_DOUT`` at the macro pins
-3      4        half select and crossbar by parity
+3      4        crossbar by parity, selected per bank
 4      5        horizontal interpolation
 5      6        vertical interpolation and rounding
 6      6        the blender captures both samples on clk_pix
@@ -424,7 +431,10 @@ releases the divider flops. A clk_mem sequencer then releases the clk_mem,
 clk_pix and clk_mesh logic on the same clk_mem edge, the one on which both
 divided clocks rise, so the first clk_mem cycle after release is slot 0 of
 a clk_pix period. In shift mode each ``reset_sync`` output is replaced by its
-reset pin, so shifting through a synchronizer never resets a domain.
+reset pin, so shifting through a synchronizer never resets a domain. The
+two divider flops are held out of reset in scan mode, because both dividers
+are bypassed there and the flops hang on the clk_mem root, well ahead of
+every other register that ``rst_mem_n`` reaches.
 
 9.3 Modes
 ---------
@@ -537,16 +547,24 @@ reached by any setting of ``VERTEX_MULTIPLIERS``, and no function was cut to
 reach it. Each further multiplier adds about 4,000 cells (estimate, from a
 synthesis of the unit alone). The limit's planned size is 62,000 cells.
 
-The core is sized from that netlist at 52% utilization and 1.4:1:
+The outline was fixed at RTL freeze from the netlist of run place-13
+(route-04). After the flow removes ABC's buffers and gives each tie load its
+own cell, that netlist holds 48,864 cells in 736,844 um2, with 537,608 um2 of
+macros. At 52% utilization and 1.4:1 the core is:
 
 ::
 
-   core area = (712,695 + 537,608) / 0.52 = 2,404,428 um2
-   height    = 347 rows x 3.78 um          = 1311.66 um
-   width     = 3826 sites x 0.48 um        = 1836.48 um
+   core area = (736,844 + 537,608) / 0.52 = 2,450,869 um2
+   height    = 350 rows x 3.78 um          = 1323.00 um
+   width     = 3859 sites x 0.48 um        = 1852.32 um
 
 The die adds 10.08 um in x and 11.34 um in y on each side, so both edges
-stay on the routing tracks, and is 1856.64 x 1334.34 um.
+stay on the routing tracks, and is 1872.48 x 1345.68 um (2,519,760 um2,
+against the specification's limit of 2,520,000 um2). The flow settings hold
+the core as these two fixed numbers, so a later netlist change raises
+utilization and leaves the outline. The per-bank crossbar selects of run
+place-14 raise the floorplan netlist to 49,396 cells in 741,690 um2, which is
+52.2% of the core.
 
 11.2 Macros and channels
 ------------------------
@@ -593,6 +611,45 @@ vertex row                   52 clk_mesh cycles x (W + 1)           <= 128 W
 The SRAM figure leaves the wire from the macro pin and the capture
 register's setup time, so the capture registers must sit at the pins.
 
+11.4 Clock trees
+----------------
+
+The three ratio clocks start at one root, placed at the centroid of their
+sinks (788.6, 650.2 um in run route-05) and legalized beside it. The root
+row holds the clk_mem mux, both divider flops (``sg13g2_sdfrbpq_2``) and
+the clk_pix and clk_mesh muxes. Each divided mux drives an
+``sg13g2_buf_16`` beside it, from which its tree hangs. The clk_mem tree
+hangs from an ``sg13g2_buf_8`` behind ``sg13g2_buf_4`` delay cells that
+match it to the divided roots. The clk_mem port reaches the root mux on an
+unbuffered route from the west edge. clk_cfg has a tree of its own from its
+mux near the west edge.
+
+Synthesis gives one clock gate per enable, so before the tree is built
+every gate with more than 8 registers is cloned, one clone to each group of
+at most 8 registers split by location (1,003 clones in route-05). A gate
+whose registers lie within 150 um drives them directly, and one whose group
+spans more gets a tree of its own. The tree builder puts
+``sg13g2_buf_16`` trunk buffers at most 300 um apart and leaf clusters of 8
+within 120 um, with the gates, the ungated registers and the SRAM clock
+pins as sinks. Every leaf net whose registers arrive more than 0.3 ns
+before their domain's latest sink then gets an ``sg13g2_buf_4`` in front of
+it, in up to six rounds, which holds skew near 0.3 ns.
+
+The table gives the insertion budget of the latest clk_pix sink at the slow
+corner, against the figures of route-05 after repair with estimated wires.
+clk_mem and clk_mesh take the same budget, clk_mem with the delay cells in
+place of the divider.
+
+================================ ================================= ======== =========
+Segment                          Cells                             Budget   route-05
+================================ ================================= ======== =========
+port to root mux output          driving cell, ``sg13g2_mux2_2``   0.55 ns  0.51 ns
+divider to divided root buffer   flop, mux, ``sg13g2_buf_16``      0.95 ns  0.89 ns
+trunk and leaf levels            four to five ``sg13g2_buf_16``    0.95 ns  0.91 ns
+clock gate and gate net          ``sg13g2_slgcp_1``, 0 to 2 levels 0.45 ns  0.52 ns
+total                                                              2.90 ns  2.83 ns
+================================ ================================= ======== =========
+
 12. RTL freeze
 ==============
 
@@ -604,3 +661,17 @@ follows it; the bench, coverage, mutants and gate-level simulation are run
 again on the changed RTL before it is routed. Timing misses that the flow
 can close (placement, clock trees, buffering, constraints) are not reasons
 for an RTL change.
+
+Two changes followed the freeze, each with its reason:
+
+- The crossbar selects by a one-hot register per bank and footprint corner
+  in place of one shared half select (Section 7.1). The shared select set
+  the slow corner's worst setup path in sign-off run so-04
+  (``filter.capture_half_reg`` to ``filter.p10[11]``, -1.026 ns), because
+  it had to reach both cache columns.
+- The divider flops are held out of reset in scan mode (Section 9.2). In
+  so-04 ``rst_mem_n`` reached them 2.78 ns (slow) ahead of the mean clk_scan
+  arrival of its other registers, against a limit of 1.2 ns.
+
+Bench, coverage and mutants passed on the changed RTL in run fn-07, and
+gate-level simulation runs in the sign-off run of route-05.
