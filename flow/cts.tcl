@@ -7,6 +7,7 @@ load_stage 4_1_chains
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 proc instance {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -39,6 +40,150 @@ proc output_net {inst} {
 }
 
 # =============================================================================
+# Clock root placement
+# =============================================================================
+
+# The clk_mem mux, both dividers and the divided muxes sit at the centroid of
+# the ratio clocks' sinks, so that no tree starts from a corner of the core.
+# In run route-04 the tree builder had left the root 400 um north of the
+# sinks, and the divided muxes drove 600 um nets to their first buffers.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_sdf* [$master getName]] || [$master isBlock]} {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+}
+set row_pitch [ord::microns_to_dbu $row_height]
+set site_pitch [ord::microns_to_dbu $site_width]
+set core_box [$block getCoreArea]
+set root_x [expr {[$core_box xMin] + $site_pitch * round(($sum_x / $count - [$core_box xMin]) / $site_pitch)}]
+set root_y [expr {[$core_box yMin] + $row_pitch * round(($sum_y / $count - [$core_box yMin]) / $row_pitch)}]
+utl::info FLW 65 [format "clock root at %.1f %.1f um" [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+
+# The divider flops drive their muxes with the stronger flop
+foreach name {clocks.pix_divider_reg clocks.mesh_divider_reg} {
+    [instance $name] swapMaster [$db findMaster sg13g2_sdfrbpq_2]
+}
+
+set x $root_x
+foreach name {clocks.u_mem_mux.u_cell clocks.pix_divider_reg clocks.mesh_divider_reg
+              clocks.u_pix_mux.u_cell clocks.u_mesh_mux.u_cell} {
+    set inst [instance $name]
+    $inst setLocation $x $root_y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+
+# Divided roots
+# Each divided mux drives one strong buffer beside it, which the tree then
+# hangs from, so the mux sees a short net.
+set x $root_x
+set y [expr {$root_y - $row_pitch}]
+foreach {mux clock} {clocks.u_pix_mux.u_cell clk_pix clocks.u_mesh_mux.u_cell clk_mesh} {
+    set net [output_net [instance $mux]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    set root_buffer [buffer_loads $net $loads sg13g2_buf_16 ${clock}_root $x $y]
+    set x [expr {$x + [[$root_buffer getMaster] getWidth]}]
+}
+
+# The centroid can fall on a macro's keep-out, so the root cells are
+# legalized next to it and then held there.
+detailed_placement
+foreach name {clocks.u_mem_mux.u_cell clocks.pix_divider_reg clocks.mesh_divider_reg
+              clocks.u_pix_mux.u_cell clocks.u_mesh_mux.u_cell clk_pix_root clk_mesh_root} {
+    [instance $name] setPlacementStatus FIRM
+}
+
+# =============================================================================
+# Clock gate clones
+# =============================================================================
+
+# Synthesis gives each enable one clock gate, however far apart its registers
+# are: in run route-04 one gate drove 1,463 registers over 891 x 801 um, and
+# the tree builder then padded every other branch to its five levels. Gates
+# with more than 8 sinks are cloned, one clone to each group of at most 8
+# sinks split by location, so that every gate sits beside its registers and
+# drives them without a tree of its own.
+set gate_group 8
+
+proc sink_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves along the wider side until each group holds at most size sinks
+proc split_sinks {sinks size} {
+    if {[llength $sinks] <= $size} { return [list $sinks] }
+    set points {}
+    foreach iterm $sinks { lappend points [concat [list $iterm] [sink_center $iterm]] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_sinks [lrange $sorted $half end] $size]]
+}
+
+proc group_center {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+        lassign [sink_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+set clones 0
+foreach gate [instances_of $clock_gate_cell] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] <= $gate_group} continue
+
+    set groups [split_sinks $sinks $gate_group]
+    lassign [group_center [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set name [$gate getName]_clone_[incr index]
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach input {CLK GATE SCE} {
+            [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
+        }
+        set clone_net [odb::dbNet_create $block ${name}_gclk]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        lassign [group_center $group] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+utl::info FLW 66 "$clones clock gate clones"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# =============================================================================
 # Tree
 # =============================================================================
 
@@ -54,13 +199,40 @@ proc output_net {inst} {
 # 300 um after the tree in run route-01, up to 1,600 um from one level-3
 # buffer of clk_mem. The trunks get their NDR before global routing, once
 # repair is over.
+# Trees are built on the domain roots and on the gate nets that still span
+# more than 150 um. A gate that drove eight registers over 300 um took
+# 0.53 ns. In run place-14 a gate's group of 16 got a root and
+# a leaf buffer of its own (0.28 ns), and the tree builder padded every other
+# branch to match.
+set tree_nets [list [[output_net [instance clocks.u_mem_mux.u_cell]] getName] \
+                    [[output_net [instance clocks.u_cfg_mux.u_cell]] getName] \
+                    clk_pix_root_net clk_mesh_root_net]
+set gate_span [ord::microns_to_dbu 150]
+foreach gate [instances_of $clock_gate_cell] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+        lassign [sink_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength [$gated_net getITerms]] > $gate_group + 1
+        || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $gate_span
+        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $gate_span} {
+        lappend tree_nets [$gated_net getName]
+    }
+}
+utl::info FLW 67 "[llength $tree_nets] clock nets get a tree"
+
 clock_tree_synthesis \
+    -clk_nets $tree_nets \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 120 \
-    -distance_between_buffers 200 \
+    -distance_between_buffers 300 \
     -apply_ndr none \
     -repair_clock_nets \
     -dont_use_dummy_load
@@ -157,6 +329,81 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 save_stage 4_2_1_tree
+
+# =============================================================================
+# Leaf balancing
+# =============================================================================
+
+# Gates that drive their registers directly arrive up to 0.7 ns ahead of the
+# deepest tree branches (run place-14, estimated wires). Every leaf net whose
+# sinks all arrive more than 0.3 ns ahead of their domain's latest sink gets
+# a buffer in front of its loads, in up to six rounds. The latest sinks are
+# taken once, before any padding, and a net is padded only while its sinks
+# stay 0.25 ns clear of them, so that no round moves the latest sink.
+set balance_window 0.30
+set balance_step   0.25
+set dividers {clocks.pix_divider_reg clocks.mesh_divider_reg}
+
+proc pin_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} { return "" }
+    return $value
+}
+
+# Clock pins of a domain's sinks by net, with their arrivals
+proc leaf_arrivals {clock} {
+    global dividers
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] in $dividers} continue
+        set time [pin_arrival $pin]
+        if {$time eq ""} continue
+        dict lappend arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] $time
+    }
+    return $arrivals
+}
+
+set targets [dict create]
+foreach clock {clk_mem clk_pix clk_mesh clk_cfg} {
+    set latest 0.0
+    dict for {net_name times} [leaf_arrivals $clock] {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+    }
+    dict set targets $clock $latest
+}
+utl::info FLW 69 "latest sinks before balancing (ns): $targets"
+
+set balance_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+    set padded 0
+    foreach clock {clk_mem clk_pix clk_mesh clk_cfg} {
+        set latest [dict get $targets $clock]
+        dict for {net_name times} [leaf_arrivals $clock] {
+            set last [tcl::mathfunc::max {*}$times]
+            if {$last > $latest - $balance_window || $last + $balance_step > $latest} continue
+            set net [$block findNet $net_name]
+            # Clock gates on the net keep their place, because their own
+            # sinks are judged on their own nets
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[[$iterm getInst] getMaster] ne [$db findMaster $clock_gate_cell]} {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || [llength $loads] == 0} continue
+            set box [$driver getBBox]
+            buffer_loads $net $loads sg13g2_buf_4 ${clock}_balance_[incr balance_buffers] [$box xMin] [$box yMin]
+            incr padded
+        }
+    }
+    utl::info FLW 68 "balancing round $round: $padded leaf nets padded"
+    if {$padded == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # =============================================================================
 # Tree latency matching
