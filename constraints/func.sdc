@@ -85,21 +85,6 @@ set_output_delay {*}$mem_arrival -max [expr {0.40 * $mem_period}] $out_outputs
 set_output_delay {*}$mem_arrival -min 0.0 $out_outputs
 
 # =============================================================================
-# Scan ports in func mode (clk_mem, 40%)
-# =============================================================================
-
-# With scan_en low, scan_in reaches only the scan inputs of the chain heads,
-# which the flops do not select, and scan_out follows the functional flop at
-# each chain's end. scan_in keeps the share of the clock that it has in
-# shift, and heads on clk_cfg fall under the clk_cfg crossing bound below.
-# scan_out keeps the bound of the asynchronous ports.
-set_input_delay {*}$mem_arrival -max [expr {0.40 * $mem_period}] [get_ports scan_in*]
-set_input_delay {*}$mem_arrival -min 0.0 [get_ports scan_in*]
-set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
-# No hold check to scan_out: it has no capturing clock in func mode.
-set_false_path -hold -to [get_ports scan_out*]
-
-# =============================================================================
 # Register port (clk_cfg, 45%)
 # =============================================================================
 
@@ -111,6 +96,26 @@ set_input_delay  {*}$cfg_arrival -max [expr {0.45 * $cfg_period}] $cfg_inputs
 set_input_delay  {*}$cfg_arrival -min 0.0 $cfg_inputs
 set_output_delay {*}$cfg_arrival -max [expr {0.45 * $cfg_period}] $cfg_outputs
 set_output_delay {*}$cfg_arrival -min 0.0 $cfg_outputs
+
+# =============================================================================
+# Scan ports in func mode (chain head's clock, 40%)
+# =============================================================================
+
+# With scan_en low, scan_in reaches only the scan input of its chain's head,
+# which the flop does not select, so each scan_in is timed against its head's
+# clock. Chains 0 to 3 start in the register file on clk_cfg and chains 4 to
+# 7 on clk_mem, which the flow's chain stage checks. scan_out follows each
+# chain's last register and keeps the bound of the asynchronous ports.
+set scan_cfg_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set scan_mem_inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+
+set_input_delay {*}$cfg_arrival -max [expr {0.40 * $cfg_period}] $scan_cfg_inputs
+set_input_delay {*}$cfg_arrival -min 0.0 $scan_cfg_inputs
+set_input_delay {*}$mem_arrival -max [expr {0.40 * $mem_period}] $scan_mem_inputs
+set_input_delay {*}$mem_arrival -min 0.0 $scan_mem_inputs
+set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
+# No hold check to scan_out: it has no capturing clock in func mode.
+set_false_path -hold -to [get_ports scan_out*]
 
 # =============================================================================
 # Asynchronous resets

@@ -85,6 +85,7 @@ foreach tree {clk_cfg clk_mem clk_pix clk_mesh} {
 # strip is walked once per clock tree, in columns alternating up and down,
 # so a chain changes tree at most three times.
 set chain_count  8
+set scan_head_clocks {clk_cfg clk_cfg clk_cfg clk_cfg clk_mem clk_mem clk_mem clk_mem}
 set column_width [ord::microns_to_dbu 40.0]
 set tree_order   {clk_cfg clk_mem clk_pix clk_mesh}
 
@@ -160,10 +161,23 @@ puts $report [format "%-6s %6s %8s  %s" chain flops latches trees]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
 
+    # func.sdc times each scan_in against its chain head's clock
+    set head_clock [lindex $order 0 1]
+    if {$head_clock ne [lindex $scan_head_clocks $chain]} {
+        utl::error FLW 53 "chain $chain starts on $head_clock, but func.sdc times scan_in\[$chain\] on [lindex $scan_head_clocks $chain]"
+    }
+
     # Input buffer
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set first_pin [[lindex $order 0 0] findITerm SCD]
-    lassign [pin_center $first_pin] x y
+    # The buffer sits at the port, so that the long wire to the chain head
+    # hangs on its output. At the chain head, the port's own wire ran up to
+    # 848 times the gate area on Metal3 (scan_in[4] in run route-04).
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    set port_box [lindex [$port getBPins] 0]
+    set port_box [$port_box getBBox]
+    set core_box [$block getCoreArea]
+    set x [$core_box xMin]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
     set buffer [new_instance sg13g2_buf_4 scan_in_buffer_$chain $x $y]
     [$buffer findITerm A] connect $port_net
     set shift_net [new_net scan_in_buffered_$chain]
