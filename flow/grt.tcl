@@ -150,6 +150,8 @@ save_stage 5_1_grt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_checks -path_delay max -group_path_count 1 -digits 3 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 1 -digits 3 > $reports/5_1_grt_hold.txt
 foreach clock [all_clocks] {
     report_checks -path_delay max -path_group [get_name $clock] -format end \
         -group_path_count 5 -digits 3 >> $reports/5_1_grt_setup.txt
