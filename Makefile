@@ -3,7 +3,7 @@
 # =============================================================================
 
 BUILD       ?= build/warp
-NUM_THREADS ?= 8
+NUM_THREADS ?= 12
 RTL         ?= $(sort $(wildcard rtl/*.v))
 SDC         ?= constraints/func.sdc
 YOSYS       ?= yosys
@@ -24,7 +24,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 .PHONY: all synth floorplan macros scan pdn place chains cts shift-tree repair-slow \
         repair-fast repair-shift grt grt-fast route fill final reports scan-sim \
         check-floorplan clean model formal xcheck function early \
-        clock-report signoff ci
+        clock-report clock-breakdown signoff ci
 
 all: place
 
@@ -193,6 +193,16 @@ clock-report:
 	    grep -v '^\[' $(BUILD)/reports/clock_report_$$corner.txt | grep -v '^MISS' | sed -n '/^clock report/,$$p'; \
 	done; exit $$status
 
+# Clock path of each domain's latest and earliest sink, segment by segment
+clock-breakdown:
+	mkdir -p $(BUILD)/reports
+	@for corner in slow fast; do \
+	    spef=$$(echo '$(CLOCK_SPEF)' | sed "s/CORNER/$$corner/g"); \
+	    WARP_DB=$(CLOCK_DB) WARP_CORNER=$$corner WARP_SPEF=$$spef \
+	        $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/clock_breakdown.tcl \
+	        > $(BUILD)/reports/clock_breakdown_$$corner.txt 2>&1 || exit 1; \
+	done
+
 # Full sign-off from the built layout, then the project's own checks.
 # Every step runs, and any failure fails the target.
 signoff: final
@@ -222,3 +232,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/handoff.mk

@@ -35,7 +35,18 @@ if {$spef ne ""} {
 set ratio_clocks  {clk_mem clk_pix clk_mesh}
 set insertion_max [dict create clk_mem 3.0 clk_pix 3.0 clk_mesh 3.0 clk_cfg 2.7]
 set skew_max      0.6
-set misses        0
+
+# A limit can be tightened from the environment, to see the report fail,
+# but never loosened.
+foreach {variable clocks} {WARP_INSERTION_MAX {clk_mem clk_pix clk_mesh} WARP_CFG_INSERTION_MAX clk_cfg} {
+    if {![info exists ::env($variable)]} continue
+    foreach clock $clocks {
+        dict set insertion_max $clock [expr {min([dict get $insertion_max $clock], $::env($variable))}]
+    }
+}
+if {[info exists ::env(WARP_SKEW_MAX)]} { set skew_max [expr {min($skew_max, $::env(WARP_SKEW_MAX))}] }
+
+set misses 0
 
 proc miss {text} {
     incr ::misses
@@ -47,6 +58,9 @@ proc arrival {pin} {
 }
 
 puts "clock report: $database, corner $corner, [expr {$spef eq "" ? "estimated wires" : "parasitics $spef"}]"
+puts "constraints: $sdc"
+puts [format "limits: insertion %.2f ns (clk_cfg %.2f ns), skew %.2f ns within a domain and across a crossing" \
+          [dict get $insertion_max clk_mem] [dict get $insertion_max clk_cfg] $skew_max]
 
 # =============================================================================
 # Insertion and skew per domain
@@ -56,10 +70,12 @@ puts "clock report: $database, corner $corner, [expr {$spef eq "" ? "estimated w
 # of clk_pix and clk_mesh, and their clock-to-output is part of those trees,
 # so they are not counted as clk_mem sinks.
 set dividers {clocks.pix_divider_reg/CLK clocks.mesh_divider_reg/CLK}
+puts ""
+puts "Insertion is the late clock arrival at each sink from the clk_mem or"
+puts "clk_cfg pin, with the late derate of the constraints. SRAM clock pins"
+puts "are sinks and are counted under macros."
 puts "not counted as clk_mem sinks (divided clock sources): $dividers"
-
-set spread [dict create]
-puts [format "%-9s %7s %10s %10s %9s %12s" domain sinks "max (ns)" "min (ns)" "skew (ns)" "slew (ns)"]
+puts [format "%-9s %6s %6s %10s %10s %9s %9s  %s" domain sinks macros "max (ns)" "min (ns)" "skew (ns)" "slew (ns)" "latest sink"]
 foreach clock [concat $ratio_clocks clk_cfg] {
     set sinks {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -70,21 +86,23 @@ foreach clock [concat $ratio_clocks clk_cfg] {
         continue
     }
     set times {}
+    set macros 0
     set slew 0.0
     foreach pin $sinks {
-        lappend times [arrival $pin]
+        lappend times [list [arrival $pin] [get_full_name $pin]]
         set slew [expr {max($slew, [get_property $pin slew_max])}]
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} { incr macros }
     }
-    set times [lsort -real $times]
-    set latest   [lindex $times end]
-    set earliest [lindex $times 0]
+    set times [lsort -real -index 0 $times]
+    lassign [lindex $times end] latest latest_name
+    set earliest [lindex $times 0 0]
     set skew     [expr {$latest - $earliest}]
-    puts [format "%-9s %7d %10.3f %10.3f %9.3f %12.3f" $clock [llength $sinks] $latest $earliest $skew $slew]
-    dict set spread $clock [list $latest $earliest]
+    puts [format "%-9s %6d %6d %10.3f %10.3f %9.3f %9.3f  %s" \
+              $clock [llength $sinks] $macros $latest $earliest $skew $slew $latest_name]
     if {$latest > [dict get $insertion_max $clock]} {
-        miss [format "%s insertion %.3f ns over %.1f ns" $clock $latest [dict get $insertion_max $clock]]
+        miss [format "%s insertion %.3f ns over %.2f ns" $clock $latest [dict get $insertion_max $clock]]
     }
-    if {$skew > $skew_max} { miss [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_max] }
+    if {$skew > $skew_max} { miss [format "%s skew %.3f ns over %.2f ns" $clock $skew $skew_max] }
 }
 
 # =============================================================================
@@ -104,26 +122,31 @@ proc clock_pin_of {pin} {
 puts ""
 puts "Crossing skew is the capture register's clock arrival less the launch"
 puts "register's, on the worst setup path of every endpoint."
-puts [format "%-20s %9s %12s %12s %12s" "launch -> capture" endpoints "setup (ns)" "hold (ns)" "worst skew"]
+puts [format "%-20s %10s %10s %11s %11s %11s" "launch -> capture" "setup ends" "hold ends" "setup (ns)" "hold (ns)" "skew (ns)"]
 foreach launch $ratio_clocks {
     foreach capture $ratio_clocks {
         if {$launch eq $capture} continue
+
         # Path ends live until the next search, so read each at once
         set setup_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                             -path_delay max -group_path_count 100000 -endpoint_path_count 1]
         set count [llength $setup_ends]
         if {$count == 0} {
-            puts [format "%-20s %9d %12s %12s %12s" "$launch -> $capture" 0 - - -]
+            puts [format "%-20s %10d %10s %11s %11s %11s" "$launch -> $capture" 0 - - - -]
             miss "$launch -> $capture has no timed endpoint"
             continue
         }
-        set setup [get_property [lindex $setup_ends 0] slack]
-
-        # Skew of each path: both clock pins' arrivals run from the clk_mem pin
+        # The path ends come by path group, not by slack, so the worst is
+        # taken over all of them
         set pins {}
+        set setup ""
         foreach path_end $setup_ends {
+            set slack [get_property $path_end slack]
+            if {$setup eq "" || $slack < $setup} { set setup $slack }
             lappend pins [get_property $path_end startpoint] [get_property $path_end endpoint]
         }
+
+        # Skew of each path: both clock pins' arrivals run from the clk_mem pin
         set skew 0.0
         set unread 0
         foreach {start end} $pins {
@@ -134,14 +157,25 @@ foreach launch $ratio_clocks {
             if {$this > $skew} { set skew $this }
         }
         if {$unread > 0} { miss "$launch -> $capture: $unread paths without a register clock pin" }
-        set hold_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-                           -path_delay min -group_path_count 1 -endpoint_path_count 1]
-        set hold [get_property [lindex $hold_ends 0] slack]
 
-        puts [format "%-20s %9d %12.3f %12.3f %12.3f" "$launch -> $capture" $count $setup $hold $skew]
+        set hold_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                           -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+        set hold_count [llength $hold_ends]
+        set hold ""
+        foreach path_end $hold_ends {
+            set slack [get_property $path_end slack]
+            if {$hold eq "" || $slack < $hold} { set hold $slack }
+        }
+
+        if {$hold_count == 0} {
+            puts [format "%-20s %10d %10d %11.3f %11s %11.3f" "$launch -> $capture" $count 0 $setup - $skew]
+            miss "$launch -> $capture has no hold check"
+        } else {
+            puts [format "%-20s %10d %10d %11.3f %11.3f %11.3f" "$launch -> $capture" $count $hold_count $setup $hold $skew]
+            if {$hold < 0} { miss [format "%s -> %s hold %.3f ns" $launch $capture $hold] }
+        }
         if {$setup < 0} { miss [format "%s -> %s setup %.3f ns" $launch $capture $setup] }
-        if {$hold < 0}  { miss [format "%s -> %s hold %.3f ns" $launch $capture $hold] }
-        if {$skew > $skew_max} { miss [format "%s -> %s skew %.3f ns over %.1f ns" $launch $capture $skew $skew_max] }
+        if {$skew > $skew_max} { miss [format "%s -> %s skew %.3f ns over %.2f ns" $launch $capture $skew $skew_max] }
     }
 }
 
@@ -149,21 +183,51 @@ foreach launch $ratio_clocks {
 # Unconstrained endpoints
 # =============================================================================
 
-# check_timing's unconstrained endpoint test alone
-set errors [sta::check_timing_cmd 0 0 0 0 1 0 0]
-set unconstrained 0
-set names {}
-foreach error $errors {
+# check_setup -unconstrained_endpoints passed over an output port whose
+# output delay was unset in the session, so every output port must also end
+# a constrained path, unless a tie cell drives it.
+set check_names {}
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     foreach pin [lrange $error 1 end] {
-        incr unconstrained
         if {[catch {get_full_name $pin} name]} { set name $pin }
-        lappend names $name
+        lappend check_names $name
     }
 }
+
+set tie_masters [list [lindex $tie_hi 0] [lindex $tie_lo 0]]
+set ports 0
+set port_names {}
+set tied {}
+foreach port [all_outputs] {
+    incr ports
+    set name [get_full_name $port]
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set constrained 0
+    foreach path_end $ends {
+        if {![$path_end is_unconstrained]} { set constrained 1 }
+    }
+    if {$constrained} continue
+    set driver ""
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+    }
+    if {[llength $ends] == 0 && $driver in $tie_masters} {
+        lappend tied $name
+    } else {
+        lappend port_names $name
+    }
+}
+if {$ports == 0} { miss "no output ports found" }
+
 puts ""
-puts "unconstrained endpoints: $unconstrained"
-foreach name [lrange [lsort $names] 0 19] { puts "  $name" }
-if {$unconstrained > 0} { miss "$unconstrained unconstrained endpoints" }
+puts "tied output ports, not timed: [llength $tied] ([join [lsort -dictionary $tied] {, }])"
+set names [lsort -unique [concat $check_names $port_names]]
+puts [format "unconstrained endpoints: %d (check_setup %d, output ports without a constrained path %d of %d)" \
+          [llength $names] [llength $check_names] [llength $port_names] $ports]
+foreach name [lrange [lsort -dictionary $names] 0 19] { puts "  $name" }
+if {[llength $names] > 20} { puts "  and [expr {[llength $names] - 20}] more" }
+if {[llength $names] > 0} { miss "[llength $names] unconstrained endpoints" }
 
 puts "clock report: $misses misses"
 exit [expr {$misses > 0}]
