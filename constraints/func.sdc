@@ -104,8 +104,7 @@ set_output_delay {*}$cfg_arrival -min 0.0 $cfg_outputs
 # With scan_en low, scan_in reaches only the scan input of its chain's head,
 # which the flop does not select, so each scan_in is timed against its head's
 # clock. Chains 0 to 3 start in the register file on clk_cfg and chains 4 to
-# 7 on clk_mem, which the flow's chain stage checks. scan_out follows each
-# chain's last register and keeps the bound of the asynchronous ports.
+# 7 on clk_mem, which the flow's chain stage checks.
 set scan_cfg_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_mem_inputs [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 
@@ -113,6 +112,9 @@ set_input_delay {*}$cfg_arrival -max [expr {0.40 * $cfg_period}] $scan_cfg_input
 set_input_delay {*}$cfg_arrival -min 0.0 $scan_cfg_inputs
 set_input_delay {*}$mem_arrival -max [expr {0.40 * $mem_period}] $scan_mem_inputs
 set_input_delay {*}$mem_arrival -min 0.0 $scan_mem_inputs
+
+# scan_out follows each chain's last register and keeps the bound of the
+# asynchronous ports.
 set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
 # No hold check to scan_out: it has no capturing clock in func mode.
 set_false_path -hold -to [get_ports scan_out*]
