@@ -406,6 +406,60 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # =============================================================================
+# Useful skew at the filter-to-blender crossing
+# =============================================================================
+
+# The slot 1 sample leaves the filter's vertical stage without a register and
+# the blender captures it on clk_pix one clk_mem cycle after launch
+# (specification 8). In route-05's first attempt this crossing was the worst
+# path after repair (-0.53 ns slow, blend.blend_sample1). Capture registers
+# of that crossing whose setup fails once the tree is built get their leaf
+# nets padded, within the same margin below clk_pix's latest sink as the
+# balancing above. Their hold from the filter is a full clk_mem cycle.
+set skewed 0
+for {set round 0} {$round < 3} {incr round} {
+    set latest [dict get $targets clk_pix]
+
+    # Path ends live until the next search, so the endpoints are read first
+    set endpoints {}
+    foreach path_end [find_timing_paths -from [get_clocks clk_mem] -to [get_clocks clk_pix] \
+                          -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_property $path_end endpoint]
+    }
+    set nets {}
+    foreach endpoint $endpoints {
+        set cell [get_full_name [get_cells -of_objects $endpoint]]
+        if {![string match blend.blend_sample1* $cell]} continue
+        set clock_pin [get_pins $cell/CLK]
+        set time [pin_arrival $clock_pin]
+        if {$time eq "" || $time + $balance_step > $latest} continue
+        lappend nets [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+    }
+
+    set padded 0
+    foreach net_name [lsort -unique $nets] {
+        set net [$block findNet $net_name]
+        set driver ""
+        set loads {}
+        set late 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            set time [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            if {$time ne ""} { set late [expr {max($late, $time)}] }
+            lappend loads $iterm
+        }
+        if {$driver eq "" || $late + $balance_step > $latest} continue
+        set box [$driver getBBox]
+        buffer_loads $net $loads sg13g2_buf_4 clk_pix_skew_[incr skewed] [$box xMin] [$box yMin]
+        incr padded
+    }
+    utl::info FLW 75 "crossing skew round $round: $padded capture nets padded"
+    if {$padded == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# =============================================================================
 # Tree latency matching
 # =============================================================================
 

@@ -111,16 +111,10 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
-set chained [chained_rebuffers]
-utl::info FLW 73 "[llength $chained] chained rebuffer cells"
-if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns $tns_end_percent
-}
+# Chained rebuffer cells are counted but kept. remove_buffers crashed on
+# them at this stage in route-05 (71 cells, signal 11 in the router's net
+# callback), inside the incremental window and outside it.
+utl::info FLW 73 "[llength [lsort -unique [chained_rebuffers]]] chained rebuffer cells, kept"
 repair_timing -hold -hold_margin $grt_hold_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement

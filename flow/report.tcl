@@ -18,8 +18,31 @@ foreach lib $macro_libs($corner) { read_liberty -corner $corner $lib }
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
+# Extraction as at sign-off: the kit's OpenRCX rules, the technology LEF's
+# cut resistances, and each corner's capacitance scale as the C_UNIT of its
+# SPEF (1.12 slow, 0.88 fast). On route-04 this SPEF equalled so-04's line
+# for line, and its timing so-04's to the picosecond.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cap_scale [dict get {slow 1.12 fast 0.88} $corner]
 restore_cut_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set raw $reports/6_final_${mode}_$corner.raw.spef
+write_spef $raw
+
+set stream [open $raw]
+set text [read $stream]
+close $stream
+if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $cap_scale PF" text] != 1} {
+    utl::error FLW 92 "$raw has no C_UNIT of 1 PF"
+}
+set spef $reports/6_final_$corner.spef
+set stream [open $spef w]
+puts -nonewline $stream $text
+close $stream
+file delete $raw
+foreach net [[ord::get_db_block] getNets] { $net destroyParasitics }
+read_spef $spef
 set stem $reports/6_final_${mode}_$corner
 
 # Worst paths by clock
