@@ -135,9 +135,10 @@ hold 1.5 times, so no change followed.
 ========
 
 The clk_pix insertion delay (clock mux, divider flop, mux, tree and clock
-gate) was estimated at 2.4 to 3.0 ns against the 3.0 ns limit. Measured
-with sign-off parasitics on route-03 (own clock report, slow corner), the
-latest sinks of clk_mem, clk_pix and clk_mesh sit at 3.69, 3.61 and
-3.58 ns: the clock gates' subtrees and the tree builder's balancing
-buffers set them (``runs/route_03.rst``). The limit is missed. The SRAMs' input hold requirement at the
+gate) was estimated at 2.4 to 3.0 ns against the 3.0 ns limit. With
+sign-off parasitics route-03 and route-04 missed it (3.5 to 3.7 ns), set
+by the clock gates' own subtrees and the tree builder's balancing buffers.
+Route-05's tree (specification 11.4) meets it with the flow's extraction
+at 2.956 / 2.798 / 2.993 ns, clk_mesh by only 7 ps (``runs/route_05.rst``),
+so the margin is the risk now. The SRAMs' input hold requirement at the
 slow corner is 0.85 to 1.4 ns, so hold is repaired at the slow corner too.

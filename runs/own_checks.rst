@@ -26,16 +26,42 @@ input, to show that it can fail. The table gives the results.
      - ``fill_rsp_ready`` never reset: unknown from 22 ns, XCHECK FAIL, exit 1
    * - floorplan and scan check
      - ``make check-floorplan``
-     - 1314 passed, 0 failed (place-07)
-     - vertex macro turned to R0: ``MISS vertex.row_high.macro is R0, planned MX``, exit 1
+     - 1316 passed, 0 failed (place-14, pinned outline)
+     - vertex macro turned to R0: ``MISS vertex.row_high.macro is R0, planned MX``, exit 1;
+       core height set to 1330.56 um: ``MISS core setting is 1852.32 x 1330.56 um, planned
+       1852.32 x 1323.0``, 2 failed
    * - interpolation check (R8)
      - ``python3 model/check_interp.py``
      - largest error 1/32 pixel
      - ``--truncated-steps``: largest error 15.77 pixel, exit 1
    * - crossing and clock-tree report
-     - ``flow/clock_report.tcl`` (run by ``make signoff`` and ``make clock-report``)
-     - see ``route_04.rst`` (route-04 with so-04 parasitics)
-     - place-09's tree (estimated wires): 8 misses (insertion, skew, crossing skew, unconstrained ends), exit 1; a missing SPEF: ``FLW-0040 cannot read``, exit 1
+     - ``flow/clock_report.tcl`` (run by ``make signoff``, ``make clock-report`` and
+       ``make handoff-clock-report``)
+     - see ``route_05.rst``
+     - place-09's tree (estimated wires): 8 misses (insertion, skew, crossing skew, unconstrained ends), exit 1; a missing SPEF: ``FLW-0040 cannot read``, exit 1;
+       ``func.sdc`` without the ``out_*`` output delays (route-04, fast): ``unconstrained
+       endpoints: 34``, exit 1; ``WARP_SKEW_MAX=0.1 WARP_INSERTION_MAX=1.5``: 9 misses, exit 1
+   * - chain head clocks
+     - ``flow/chains.tcl`` (chain stage)
+     - chains 0 to 3 on clk_cfg, 4 to 7 on clk_mem (route-05)
+     - chain 3 planned on clk_mem: ``FLW-0053 chain 3 starts on clk_cfg, but func.sdc times
+       scan_in[3] on clk_mem``, exit 1
+   * - LEF abstract check
+     - ``make views``
+     - 0 errors (route-04)
+     - the tool's own abstract: 251 errors (Metal2 obstructions cover pins 105 times,
+       Metal5 covered 52.26%, 242 pins without antenna area), exit 1
+   * - Liberty check
+     - ``make check-liberty``
+     - 36 arcs a corner, largest difference 0.7 ps slow, 0.6 ps fast (route-04, so-04)
+     - slow model against fast flat timing: all 36 arcs missed (``fill_rsp_data[0] clk_mem
+       setup rise differs by -545.6 ps``), exit 1; a model written with the driving cell:
+       all 36 missed, exit 1
+   * - seam-block fill margin (R6)
+     - bench run ``mesh_race``
+     - worst fill 473 cycles after the free, margin 39 (fn-07)
+     - ``+box_gap=1``: ``seam block 5 filled 504 cycles after its half was freed, budget
+       478``, ``BENCH FAIL: 36 errors``
    * - scan shift simulation (R10)
      - ``make scan-sim``
      - see ``route_04.rst`` (route-04)
@@ -49,6 +75,13 @@ The floorplan check also found a real fault on its first full run: 4,575
 repair buffers added after the power grid had no supply connection
 (``MISS 9150 supply pins are not on VDD or VSS``). The placement stage now
 runs ``global_connect`` before it writes its database.
+
+The clock report once passed a miss. It took the first path end of each
+crossing as the worst, but path ends come by path group, not by slack: on
+route-05's first attempt after repair it gave clk_mem to clk_pix +0.969 ns
+where the worst end was -0.533 ns. It now takes the worst over every end,
+and the same database reads -0.533 ns and fails. Its crossing slack
+figures for route-04 are withdrawn.
 
 The bad inputs were made in scratch copies under ``build/``: a sed edit of
 ``warp_clocks.v`` for the proof, of ``warp_fetch.v`` for the reset check, and

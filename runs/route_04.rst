@@ -162,7 +162,10 @@ divider proof and cover PASS; clock report (slow) insertion 3.696 /
 0.510 / 0.321 / 0.306 / 0.182 ns, crossing skew 0.675 ns (clk_pix to
 clk_mem) and 0.869 ns (clk_mesh to clk_pix), 5 misses, exit 1; fast
 corner within every limit (insertion at most 1.560 ns, crossing skew at
-most 0.392 ns), 0 unconstrained endpoints. Every crossing meets setup and
-hold at both corners (clk_mem to clk_pix +0.672 ns slow).
+most 0.392 ns), 0 unconstrained endpoints. The report's crossing setup
+and hold figures (clk_mem to clk_pix +0.672 ns slow) are withdrawn: the
+report took the first path end of each pair as its worst, and path ends
+come by path group, not by slack (found and fixed in route-05, see
+``route_05.rst``). so-04's own slack figures stand.
 Excerpts (worst path, clock report, global-route usage) are in
 ``route_04_excerpts.txt``.

@@ -259,6 +259,26 @@ Area is the placed standard-cell area.
      - 0
      - 883,526
      - full sign-off so-04: SIGNOFF FAIL, routing and LVS clean, misses in signoff/pending
+   * - place-14
+     - placement
+     - per-bank crossbar selects
+     - +0.008
+     - 0.000
+     -
+     -
+     -
+     - 889,642
+     - pinned outline (52.2% at the floorplan)
+   * - route-05
+     - detailed route
+     - per-bank crossbar selects
+     - -1.048
+     - n/a
+     - +0.018 fast, +0.035 shift
+     - 0
+     - 0
+     - 889,642
+     - clock trees within insertion and skew; figures from the flow's sign-off-style extraction, no sign-off run yet
 
 The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
 in every run. The records below give the causes and fixes.
@@ -272,3 +292,4 @@ in every run. The records below give the causes and fixes.
 - ``route_01.rst``: the first pass to GDS.
 - ``route_03.rst``: place-09 to route-03, the second pass, and sign-off run so-03.
 - ``route_04.rst``: place-13 and route-04, the third pass, and sign-off run so-04.
+- ``route_05.rst``: place-14 and route-05, the fourth pass, with the clock tree breakdown.

@@ -9,72 +9,80 @@ bilinear filter, and a seam blender mixes two cameras. It is implemented
 flat on IHP SG13G2 at 136.5 MHz (clk_mem), with clk_pix and clk_mesh
 divided on the block, an asynchronous register clock and a scan clock.
 
-![Routed design, run route-04](doc/images/warp_routed.png)
+![Routed design, run route-05](doc/images/warp_routed.png)
 
-The picture shows run route-04: the eight cache macros north around the
+The picture shows run route-05: the eight cache macros north around the
 spine, the two row-memory macros south-west, fill pins north, output pins
 east, register, clock and scan pins west.
 
 ## Status
 
-The frozen RTL (specification Section 12) was routed to GDS in run
-route-04 and judged by the full sign-off run so-04 (`make signoff`'s
-command, both modes, three corners, with `--record`). The design is **not
-signed off**: the verdict was SIGNOFF FAIL, with slack, electrical, clocks,
-antenna and sdc misses, each in `signoff/pending` with its figure and
-cause; routing and LVS were clean, and their pending rows from route-03
-were stale in that run and are removed.
-The deck's DRC (862 rules) found nothing either, and its row is removed too. The table gives each target
-against its measured figure and the run that gave it. Figures at placement
-use ideal clocks and estimated wires; figures marked "est." rest on
-estimated wires.
+The design is **not signed off**. The last full sign-off run, so-04 on
+route-04, gave SIGNOFF FAIL. Route-05 (built from commit 755c571) carries the
+RTL changes of specification Section 12 and new clock trees, and was
+routed to GDS. It has not yet had a run of the `signoff` command: its
+figures below come from the flow's final reports, which extract and time
+the layout as sign-off does (OpenRCX with the kit's rules, capacitance
+scaled 1.12 slow and 0.88 fast, one corner a session), and from the
+project's own checks. On route-04 that extraction gave so-04's slack to
+the picosecond. DRC, LVS, antenna, power and IR of route-05 are not yet
+judged. Figures marked "est." rest on estimated wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-06, bench `workload` |
-| Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-06, bench `narrow` |
-| clk_mem setup, slow corner, placed | slack >= 0 | +0.003 ns | place-13 (route-04) |
-| clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | +0.076 / +2.562 / +9.597 ns | place-13 (route-04) |
-| Setup / hold after the tree and repair, est. | slack >= 0 | setup -0.052 ns slow; hold +0.081 slow, +0.076 fast, +0.080 ns shift | route-04 repair stages |
-| Setup at global route after repair, slow, est. | slack >= 0 | clk_mem -0.161 ns, clk_pix -0.560 ns (TNS -3.89 ns); no overflow | route-04 global route |
-| Setup and hold after routing, sign-off extraction | slack >= 0 | setup -1.026 ns slow (33 endpoints, TNS -12.66 ns, filter crossbar select); func hold met at every corner; shift hold -0.083 ns typical (29 D pins, fetch.mesh_buffer to vertex.plane) | so-04 |
-| Insertion clk_mem / clk_pix / clk_mesh / clk_cfg with sign-off parasitics, slow | 3.0 / 3.0 / 3.0 / 2.7 ns | 3.70 / 3.52 / 3.70 / 1.72 ns (fast 1.53 / 1.45 / 1.56 / 0.73 ns) | so-04 clock report |
-| Skew within each domain, slow / fast, sign-off parasitics | 0.6 ns | 0.51 / 0.32 / 0.31 / 0.18 ns; fast at most 0.19 ns | so-04 clock report |
-| Crossing skew, worst ordered pair, sign-off parasitics | 0.6 ns | slow 0.869 ns (clk_mesh to clk_pix), 0.675 ns (clk_pix to clk_mem); fast 0.392 ns | so-04 clock report |
-| Routing, DRC, LVS | clean | 0 router markers; routing, DRC (862 deck rules) and LVS clean | route-04, so-04 |
-| Antenna ratio after routing | 200 | 84 nets over, worst 848.6 (scan_in[4], Metal3) | so-04 |
-| Slew, capacitance, fanout | Liberty limits | 4 slew pins over (worst 3.667 ns against 2.507 ns); capacitance and fanout met | so-04 |
-| Shift-mode tree alignment, latest sinks, slow, est. | | 4.94 / 5.13 / 5.07 / 5.06 ns (clk_mem / clk_pix / clk_mesh / clk_cfg) | route-04 shift-tree stage |
-| Scan shift through all eight chains | bit for bit | 15,877 bits pass on 8 chains, longest 952 | route-04 scan-sim |
-| Starting utilization, aspect | 52%, 1.4:1 | 52%, 1836.48 x 1311.66 um | check-floorplan on place-12 |
-| Utilization after placement | | 58.0% | place-13 (route-04) |
+| Sustained throughput, 10 x 4 blocks, four seam blocks | 1.0 clk_pix cycles per pixel | 1.0000 | fn-07, bench `workload` |
+| Narrow frames 2 x 8 (1 x 8 not guaranteed) | 1.0 | 1.0000 (1 x 8: 1.0000) | fn-07, bench `narrow` |
+| Seam-block fill, cycles after the half is freed | 478 of 512 | 473 at worst, margin 39 (1 x 8, not bound: 505) | fn-07, bench `mesh_race` |
+| clk_mem setup, slow corner, placed | slack >= 0 | +0.008 ns | place-14 (route-05) |
+| clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | -0.044 / +2.184 / +11.333 ns | place-14 (route-05) |
+| Setup at global route after repair, slow, est. | slack >= 0 | clk_pix -1.139 ns, clk_mem -0.923 ns (TNS -19.7 ns); no overflow | route-05 global route |
+| Setup after routing, slow, sign-off extraction method | slack >= 0 | clk_mem -1.048 ns (SRAM address pin), clk_pix -0.579 ns, clk_mesh +0.971 ns, clk_cfg +9.885 ns | route-05 `make reports` |
+| Hold after routing, func and shift | slack >= 0 | func +0.134 ns slow, +0.018 ns fast; shift +0.134 ns slow, +0.035 ns fast | route-05 `make reports` |
+| Insertion clk_mem / clk_pix / clk_mesh / clk_cfg, slow | 3.0 / 3.0 / 3.0 / 2.7 ns | 2.956 / 2.798 / 2.993 / 1.608 ns (fast 1.271 / 1.162 / 1.273 / 0.676 ns) | route-05 clock report, flow extraction |
+| Skew within each domain, slow | 0.6 ns | 0.384 / 0.312 / 0.363 / 0.339 ns; fast at most 0.206 ns | route-05 clock report |
+| Crossing skew, worst ordered pair, slow | 0.6 ns | 0.555 ns (clk_mem to clk_pix); fast 0.225 ns | route-05 clock report |
+| Crossing setup, slow | slack >= 0 | clk_mem to clk_pix -0.579 ns, clk_pix to clk_mem -0.468 ns, others met | route-05 clock report |
+| Routing | clean | 0 router markers | route-05 |
+| DRC, LVS | clean | clean on route-04 (862 deck rules); not yet run on route-05 | so-04 |
+| Antenna ratio after routing | 200 | 100 nets over, worst 655.4 (router's check) | route-05 |
+| Slew, capacitance, fanout | Liberty limits | 15 slew, 3 capacitance and 19 fanout pins over (worst slew 3.20 ns against 2.51 ns) | route-05 `make reports` |
+| Scan shift through all eight chains | bit for bit | 15,920 bits pass on 8 chains, longest 955 | route-05 scan-sim |
+| Outline, utilization | die at most 2,520,000 um2 | die 1872.48 x 1345.68 um (2,519,760 um2), 52.2% at the floorplan, 58.2% placed, 63.3% routed | place-14, route-05 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | check-floorplan |
-| Static IR drop | 2.5% per rail | 0.13% VDD, 0.31% VSS, at 24.49 mW (typical, workload run) | so-04 |
-| Size | about 31,000 cells (estimate) | 48,895 cells in the synthesized netlist, 53,363 after placement repair | place-13 (route-04) |
-| Line and branch coverage | 90% | 99.8% lines, 98.2% branches | fn-06 |
-| Mutants caught | 26 of 30, 14 of 20 control | 100% and 95% (one survivor, equivalent by reasoning) | fn-06 |
-| Gate-level simulation | every run from three random starts and all ones | passes on the synthesized and final netlists | so-04 |
+| Static IR drop | 2.5% per rail | 0.13% VDD, 0.31% VSS, at 24.49 mW (typical, workload run); not yet run on route-05 | so-04 |
+| Size | about 31,000 cells (estimate) | 49,597 cells synthesized, 53,996 after placement repair | place-14 |
+| Line and branch coverage | 90% | 99.79% lines, 98.15% branches | fn-07 |
+| Mutants caught | 26 of 30, 14 of 20 control | 100% and 95% (one survivor, equivalent by reasoning) | fn-07 |
+| Gate-level simulation | every run from three random starts and all ones | passed on route-04's netlists; not yet run on route-05 | so-04 |
 | Sample latency | 7 clk_mem cycles | 6 | specification Section 8 |
 
-Run records are in `runs/`, with the table in `runs/runs.rst`; the second
-and third passes and their causes are in `runs/route_03.rst` and
-`runs/route_04.rst`. The specification
-(`doc/specification.rst`) derives the core size, the macro rows and the
-timing budgets in its Section 11 and declares the RTL freeze in Section 12.
+Run records are in `runs/`, with the table in `runs/runs.rst`; the passes
+and their causes are in `runs/route_03.rst`, `runs/route_04.rst` and
+`runs/route_05.rst`. The specification (`doc/specification.rst`) derives
+the outline, the macro rows, the timing budgets and the clock tree plan in
+its Section 11 and lists the RTL changes after the freeze in Section 12.
+The chip team's notes are in `doc/integration.rst`, and the hand-off
+views and clock report in `handoff/`.
 
 Closed: the specification and interface, the review table
 (`doc/design_review.rst`), the bit-exact reference model and its cases, the
-RTL (frozen), the testbench (twelve runs), coverage in CI, the constraints
-of both modes, and the flow to GDS with scan chains, clock trees lined up
-in both modes, repair at global route and both corners.
+RTL (frozen, two changes after the freeze with their reasons), the
+testbench (twelve runs, with a fill-margin check against the 478-cycle
+budget), coverage in CI, the constraints of both modes, the flow to GDS
+with scan chains, clock trees planned per segment, repair at global route
+and both corners, and the hand-off scripts.
 
-Open: closure of so-04's misses: setup on the filter crossbar select
-(-1.03 ns, a weak gate on a route around the macro columns, 35% longer
-than its global route), shift-mode hold on 41 D pins that the flow's shift
-repair leaves out, 84 antenna nets after detailed routing, 4 slew pins,
-clock insertion 3.5 to 3.7 ns against 3.0 ns, crossing skew up to 0.87 ns
-at the slow corner, the divider flops' shift-mode port skew and the
-scan_in budget in func mode.
+Open: a run of the `signoff` command on route-05 (the full run takes over
+two hours, of which DRC about two); setup at the slow corner on a weak
+gate driving an SRAM address pin (-1.05 ns) and on the clk_mem to clk_pix
+crossing into the blender (-0.58 ns), which need driver sizing on the
+routed database; 100 antenna nets; slew, capacitance and fanout pins; and
+a post-route ECO and antenna stage, because a detailed route in a new
+OpenROAD session re-routes every net (`runs/route_05.rst`). The divider
+flops' shift-mode port skew and the scan_in budget were changed at their
+cause and wait for that run. The hand-off views in `handoff/` are written
+from route-05 with the flow's extraction, not yet with a sign-off run's
+parasitics, and release 1.0 waits for SIGNOFF PASS.
 
 ## Tools
 
@@ -101,12 +109,17 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make early` | `signoff run --early` on the placed database |
 | `make final` | chains, clock trees, shift-mode tree alignment, repair, global routing with repair at both corners, routing, fill and GDS |
 | `make scan-sim` | alternating pattern through every scan chain |
+| `make clock-breakdown` | clock path of each domain's latest and earliest sink, segment by segment (`CLOCK_DB`, `CLOCK_SPEF`) |
+| `make views` | hand-off views from the final database and its sign-off parasitics: GDS and checksum, LEF abstract (checked), Liberty at slow and fast, netlist, SPEF, SDC |
+| `make check-liberty` | the Liberty models against flat timing on 36 port arcs a corner |
+| `make handoff-clock-report` | crossing and clock-tree report at both corners into `handoff/clock_report.txt` |
+| `make handoff` | the three targets above; `HANDOFF_DB`, `HANDOFF_SPEF_DIR` and `HANDOFF_RUN` name the inputs |
 | `make signoff` | everything from synthesis to GDS, the full sign-off run, then the project's own checks (scan shift simulation, four-state reset check, divider proof, crossing and clock-tree report at both corners); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Each flow stage writes its database to `build/warp` and is redone when the
-content of its inputs or its command changes. `NUM_THREADS` (default 8)
+content of its inputs or its command changes. `NUM_THREADS` (default 12)
 pins the thread count and is part of every stage's command, so a different
-count redoes every stage; route-04 was built with `NUM_THREADS=12`.
+count redoes every stage; route-04 and route-05 were built at 12.
 `python3 model/make_cases.py` regenerates `tests/cases`; `python3
 flow/fit_rc.py DEF SPEF RUN > flow/rc.tcl` regenerates the wire values from
 a routed DEF and the typical SPEF of its sign-off run.
@@ -125,3 +138,4 @@ a routed DEF and the typical SPEF of its sign-off run.
 | `signoff/` | the locked limits and the sign-off configuration |
 | `doc/` | specification, interface, review table, model notes |
 | `runs/` | run table and records |
+| `handoff/` | the LEF abstract, the Liberty models and the clock report, written by `make handoff` |
