@@ -478,10 +478,15 @@ The block is not signed off. The last run of the sign-off command, so-04
 on route-04, gave SIGNOFF FAIL. Route-05 carries two RTL changes (the
 specification's Section 12) and new clock trees, and was routed to GDS
 with 0 router markers. It has been timed with the flow's extraction,
-which follows sign-off's method and gave so-04's slack on route-04, but
-not yet by the sign-off command, so its DRC, LVS, power, IR drop and
-gate-level simulation are not judged. Every item below is an entry of the
-pending list:
+which follows sign-off's method and gave so-04's slack on route-04, and by
+a partial run of the sign-off command (so-05, SIGNOFF FAIL, 8 checks
+passed, among them routing, sdc and hold). Its DRC, LVS, power, IR drop
+and gate-level simulation are not yet judged. Every item below is an entry
+of the pending list:
+
+- Clock-pin slew at the typical corner is 365 ps against 150 ps on 2,601
+  of 7,657 clock pins, because clock gates drive up to 8 registers within
+  150 um without a leaf buffer.
 
 - Setup at the slow corner misses by 1.048 ns on ``clocks.mem_slot_reg``
   to an address pin of ``cache.half[0].bank[2]``, where an
@@ -491,7 +496,7 @@ pending list:
   0.468 ns. Hold is met in both modes at both corners (+0.018 ns fast).
 - Slew exceeds the limit on 15 pins (worst 3.20 ns against 2.51 ns, the
   address net above), capacitance on 3 cache capture outputs, and fanout
-  on 19 pins.
+  on 19 pins in the flow's report (so-05 passed fanout).
 - 100 nets exceed the antenna ratio after detailed routing, worst 655.4.
   A repair after routing needs a second detailed route in the routing
   session, which the flow does not run yet.
@@ -501,7 +506,7 @@ route-05: insertion 2.956, 2.798, 2.993 and 1.608 ns at slow for clk_mem,
 clk_pix, clk_mesh and clk_cfg, skew at most 0.384 ns and crossing skew at
 most 0.555 ns. The margin to the 3.0 ns insertion limit is 7 ps for
 clk_mesh. The divider flops' shift-mode port skew and the scan_in budget
-in func mode were changed at their cause and wait for the sign-off run.
+in func mode passed in so-05.
 The views in ``handoff/`` were written from route-05 with the flow's
 parasitics. The throughput of one pixel per clk_pix cycle is guaranteed
 for frames at least two blocks wide. The 1 x 8 frame reached it in run

@@ -183,8 +183,7 @@ route-05
 4. Results
 ==========
 
-No run of the ``signoff`` command has judged route-05 yet. The figures
-come from ``make reports``, which now extracts and times the layout as
+The figures of this section come from ``make reports``, which now extracts and times the layout as
 sign-off does, one corner a session, and from the project's own checks on
 the flow's SPEFs. On route-04 the same reports gave so-04's slack to the
 picosecond.
@@ -224,8 +223,28 @@ iteration at 4 threads), even with the guides of kept nets held back. A
 second detailed route in the routing session itself kept its wires in the
 route-03 experiment; the ECO and the antenna repair will move there.
 
-Not checked on route-05: DRC, LVS, power, IR drop, gate-level simulation,
-equivalence, crossings and the sign-off command's clock and port checks,
-which wait for the sign-off run. The divider flops' port skew in shift mode
-and the scan_in budget, both changed at their cause, are therefore not yet
-judged either.
+Section 5 gives the partial sign-off run that followed. Not checked on
+route-05: DRC, LVS, power, IR drop, gate-level simulation, equivalence and
+crossings, which wait for the full sign-off run.
+
+5. Sign-off run so-05 (partial)
+===============================
+
+``signoff run signoff/warp.toml --only lock,design,parasitics,corners,
+slack,clocks,electrical,sdc,constrained,exceptions,routing,antenna -j 12``
+on route-05, 02:01 to 02:09 (the full run, with DRC of about two hours,
+did not fit before the landing): SIGNOFF FAIL, 8 passed. Passed: lock,
+design, parasitics, corners, exceptions, constrained, sdc (the scan_in
+budget closes) and routing (6 of 6). Slack: setup -1.048 ns on 42 of
+16,893 endpoints (TNS -12.01 ns), every hold item met; the flow's report
+had given the same worst slack. Electrical: 15 slew and 3 capacitance
+pins at slow as in the flow's report; fanout passed. Antenna: 100 nets.
+Clocks: the shift-mode port skew now passes (divider flops out of reset in
+scan mode), but clock-pin slew at the typical corner fails: 365 ps against
+150 ps, on 2,601 of 7,657 pins. so-04 passed that item. The cause is this
+pass's own tree: the clock gates that drive up to 8 registers directly are
+``sg13g2_slgcp_1``, too weak for a 150 um net. The next tree must give
+those gates a leaf buffer or a stronger drive, within the insertion margin
+of 7 ps that clk_mesh has now. Not run: bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros,
+grid, power, IR, DRC, LVS, rebuilt, levels, goals, faults and record.

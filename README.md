@@ -18,15 +18,19 @@ east, register, clock and scan pins west.
 ## Status
 
 The design is **not signed off**. The last full sign-off run, so-04 on
-route-04, gave SIGNOFF FAIL. Route-05 (built from commit 755c571) carries the
-RTL changes of specification Section 12 and new clock trees, and was
-routed to GDS. It has not yet had a run of the `signoff` command: its
-figures below come from the flow's final reports, which extract and time
-the layout as sign-off does (OpenRCX with the kit's rules, capacitance
-scaled 1.12 slow and 0.88 fast, one corner a session), and from the
-project's own checks. On route-04 that extraction gave so-04's slack to
-the picosecond. DRC, LVS, antenna, power and IR of route-05 are not yet
-judged. Figures marked "est." rest on estimated wires.
+route-04, gave SIGNOFF FAIL. Route-05 (built from commit 755c571) carries
+the RTL changes of specification Section 12 and new clock trees, and was
+routed to GDS. A partial run of the `signoff` command on it (so-05: lock,
+design, parasitics, corners, slack, clocks, electrical, sdc, constrained,
+exceptions, routing, antenna) gave SIGNOFF FAIL with 8 checks passed:
+setup -1.048 ns, 15 slew and 3 capacitance pins, 100 antenna nets, and a
+new clock-pin slew miss at the typical corner (365 ps against 150 ps,
+from clock gates that drive their registers without a leaf buffer). Hold,
+the sdc budgets and the shift-mode port skew passed. DRC, LVS, power, IR
+and the simulation checks of route-05 are not yet judged. Other figures
+come from the flow's final reports, which extract and time the layout as
+sign-off does, and from the project's own checks. Figures marked "est."
+rest on estimated wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,16 +40,17 @@ judged. Figures marked "est." rest on estimated wires.
 | clk_mem setup, slow corner, placed | slack >= 0 | +0.008 ns | place-14 (route-05) |
 | clk_pix / clk_mesh / clk_cfg setup, slow, placed | slack >= 0 | -0.044 / +2.184 / +11.333 ns | place-14 (route-05) |
 | Setup at global route after repair, slow, est. | slack >= 0 | clk_pix -1.139 ns, clk_mem -0.923 ns (TNS -19.7 ns); no overflow | route-05 global route |
-| Setup after routing, slow, sign-off extraction method | slack >= 0 | clk_mem -1.048 ns (SRAM address pin), clk_pix -0.579 ns, clk_mesh +0.971 ns, clk_cfg +9.885 ns | route-05 `make reports` |
-| Hold after routing, func and shift | slack >= 0 | func +0.134 ns slow, +0.018 ns fast; shift +0.134 ns slow, +0.035 ns fast | route-05 `make reports` |
+| Setup after routing, slow | slack >= 0 | clk_mem -1.048 ns (SRAM address pin; 42 endpoints, TNS -12.01 ns), clk_pix -0.579 ns, clk_mesh +0.971 ns, clk_cfg +9.885 ns | so-05, route-05 `make reports` |
+| Hold after routing, func and shift | slack >= 0 | met at every corner in both modes; func +0.018 ns fast, shift +0.035 ns fast | so-05, route-05 `make reports` |
+| Clock-pin slew, typical | 150 ps | 365 ps, 2,601 of 7,657 pins over | so-05 |
 | Insertion clk_mem / clk_pix / clk_mesh / clk_cfg, slow | 3.0 / 3.0 / 3.0 / 2.7 ns | 2.956 / 2.798 / 2.993 / 1.608 ns (fast 1.271 / 1.162 / 1.273 / 0.676 ns) | route-05 clock report, flow extraction |
 | Skew within each domain, slow | 0.6 ns | 0.384 / 0.312 / 0.363 / 0.339 ns; fast at most 0.206 ns | route-05 clock report |
 | Crossing skew, worst ordered pair, slow | 0.6 ns | 0.555 ns (clk_mem to clk_pix); fast 0.225 ns | route-05 clock report |
 | Crossing setup, slow | slack >= 0 | clk_mem to clk_pix -0.579 ns, clk_pix to clk_mem -0.468 ns, others met | route-05 clock report |
-| Routing | clean | 0 router markers | route-05 |
+| Routing | clean | 0 router markers; routing check 6 of 6 | route-05, so-05 |
 | DRC, LVS | clean | clean on route-04 (862 deck rules); not yet run on route-05 | so-04 |
-| Antenna ratio after routing | 200 | 100 nets over, worst 655.4 (router's check) | route-05 |
-| Slew, capacitance, fanout | Liberty limits | 15 slew, 3 capacitance and 19 fanout pins over (worst slew 3.20 ns against 2.51 ns) | route-05 `make reports` |
+| Antenna ratio after routing | 200 | 100 nets over | so-05 |
+| Slew, capacitance, fanout | Liberty limits | 15 slew and 3 capacitance pins over (worst slew 3.196 ns against 2.507 ns); fanout passed | so-05 |
 | Scan shift through all eight chains | bit for bit | 15,920 bits pass on 8 chains, longest 955 | route-05 scan-sim |
 | Outline, utilization | die at most 2,520,000 um2 | die 1872.48 x 1345.68 um (2,519,760 um2), 52.2% at the floorplan, 58.2% placed, 63.3% routed | place-14, route-05 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set | check-floorplan |
@@ -72,15 +77,15 @@ budget), coverage in CI, the constraints of both modes, the flow to GDS
 with scan chains, clock trees planned per segment, repair at global route
 and both corners, and the hand-off scripts.
 
-Open: a run of the `signoff` command on route-05 (the full run takes over
-two hours, of which DRC about two); setup at the slow corner on a weak
+Open: a full run of the `signoff` command on route-05 (over two hours,
+of which DRC about two); clock-pin slew from the gates that drive their
+registers directly (365 ps against 150 ps at the typical corner); setup at the slow corner on a weak
 gate driving an SRAM address pin (-1.05 ns) and on the clk_mem to clk_pix
 crossing into the blender (-0.58 ns), which need driver sizing on the
 routed database; 100 antenna nets; slew, capacitance and fanout pins; and
 a post-route ECO and antenna stage, because a detailed route in a new
 OpenROAD session re-routes every net (`runs/route_05.rst`). The divider
-flops' shift-mode port skew and the scan_in budget were changed at their
-cause and wait for that run. The hand-off views in `handoff/` are written
+flops' shift-mode port skew and the scan_in budget closed in so-05. The hand-off views in `handoff/` are written
 from route-05 with the flow's extraction, not yet with a sign-off run's
 parasitics, and release 1.0 waits for SIGNOFF PASS.
 
