@@ -627,13 +627,20 @@ mux near the west edge.
 Synthesis gives one clock gate per enable, so before the tree is built
 every gate with more than 8 registers is cloned, one clone to each group of
 at most 8 registers split by location (1,003 clones in route-05). A gate
-whose registers lie within 150 um drives them directly, and one whose group
-spans more gets a tree of its own. The tree builder puts
-``sg13g2_buf_16`` trunk buffers at most 300 um apart and leaf clusters of 8
-within 120 um, with the gates, the ungated registers and the SRAM clock
-pins as sinks. Every leaf net whose registers arrive more than 0.3 ns
-before their domain's latest sink then gets an ``sg13g2_buf_4`` in front of
-it, in up to six rounds, which holds skew near 0.3 ns.
+whose registers lie within 150 um drives them through one ``sg13g2_buf_8``
+beside it (a leaf buffer), and one whose group spans more gets a tree of
+its own. The clock gate ``sg13g2_slgcp_1`` is too weak to drive its group
+itself: in route-05, without the leaf buffer, it gave 365 ps of clock-pin
+slew at the typical corner against the limit of 150 ps. The tree builder
+puts ``sg13g2_buf_16`` trunk buffers at most 300 um apart and leaf clusters
+of 8 within 120 um, with the gates, the ungated registers and the SRAM
+clock pins as sinks. Every leaf net whose registers arrive more than 0.3 ns
+before their domain's latest sink then gets an ``sg13g2_buf_8`` at the
+centre of its registers, in up to six rounds, which holds skew near 0.3 ns.
+The capture registers of the filter-to-blender crossing (Section 8) that
+are within 0.3 ns of failing get the same pad while they stay 0.15 ns
+below clk_pix's latest sink, because their clock arrives ahead of the
+launching registers'.
 
 The table gives the insertion budget of the latest clk_pix sink at the slow
 corner, against the figures of route-05 after repair with estimated wires.
@@ -646,7 +653,7 @@ Segment                          Cells                             Budget   rout
 port to root mux output          driving cell, ``sg13g2_mux2_2``   0.55 ns  0.51 ns
 divider to divided root buffer   flop, mux, ``sg13g2_buf_16``      0.95 ns  0.89 ns
 trunk and leaf levels            four to five ``sg13g2_buf_16``    0.95 ns  0.91 ns
-clock gate and gate net          ``sg13g2_slgcp_1``, 0 to 2 levels 0.45 ns  0.52 ns
+clock gate and gate net          ``sg13g2_slgcp_1``, 1 to 2 levels 0.45 ns  0.52 ns
 total                                                              2.90 ns  2.83 ns
 ================================ ================================= ======== =========
 

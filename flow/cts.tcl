@@ -225,6 +225,29 @@ foreach gate [instances_of $clock_gate_cell] {
 }
 utl::info FLW 67 "[llength $tree_nets] clock nets get a tree"
 
+# Leaf buffers of the gates without a tree
+# sg13g2_slgcp_1 is the kit's only clock gate with a test enable. Driving
+# its group of up to 8 registers over up to 150 um directly, it gave 365 ps
+# of clock-pin slew at the typical corner in sign-off run so-05 against the
+# specification's 150 ps, on 2,601 pins. Each such gate now drives one
+# sg13g2_buf_8 beside it, and the buffer drives the group.
+set leaf_buffers 0
+foreach gate [instances_of $clock_gate_cell] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {[$gated_net getName] in $tree_nets} continue
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 0} continue
+    set box [$gate getBBox]
+    buffer_loads $gated_net $loads sg13g2_buf_8 [$gate getName]_leaf [$box xMin] [$box yMin]
+    incr leaf_buffers
+}
+utl::info FLW 76 "$leaf_buffers clock gates drive their registers through a leaf buffer"
+detailed_placement
+estimate_parasitics -placement
+
 clock_tree_synthesis \
     -clk_nets $tree_nets \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -394,8 +417,13 @@ for {set round 0} {$round < 6} {incr round} {
                 }
             }
             if {$driver eq "" || [llength $loads] == 0} continue
-            set box [$driver getBBox]
-            buffer_loads $net $loads sg13g2_buf_4 ${clock}_balance_[incr balance_buffers] [$box xMin] [$box yMin]
+            # The pad goes to its loads: at the driver, one sg13g2_buf_4 of
+            # route-05 drove six registers 870 um away (197 ps of clock-pin
+            # slew at typical, estimated), where the tree's own buffer had
+            # driven that wire. Pads are sg13g2_buf_8: placed at their loads,
+            # sg13g2_buf_4 pads still gave up to 139 ps there (estimated).
+            lassign [group_center $loads] x y
+            buffer_loads $net $loads sg13g2_buf_8 ${clock}_balance_[incr balance_buffers] $x $y
             incr padded
         }
     }
@@ -413,17 +441,21 @@ for {set round 0} {$round < 6} {incr round} {
 # the blender captures it on clk_pix one clk_mem cycle after launch
 # (specification 8). In route-05's first attempt this crossing was the worst
 # path after repair (-0.53 ns slow, blend.blend_sample1). Capture registers
-# of that crossing whose setup fails once the tree is built get their leaf
-# nets padded, within the same margin below clk_pix's latest sink as the
-# balancing above. Their hold from the filter is a full clk_mem cycle.
+# of that crossing within 0.3 ns of failing once the tree is built get their leaf
+# nets padded while they stay 0.15 ns below clk_pix's latest sink. In
+# route-05, padded against the balancing margin of 0.25 ns, the worst of
+# them was still clocked 0.465 ns before its launch register (so-05,
+# -0.579 ns): the capture clock is early, so each pad shortens the crossing
+# skew as well. Their hold from the filter is a full clk_mem cycle.
+set crossing_step 0.15
 set skewed 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     set latest [dict get $targets clk_pix]
 
     # Path ends live until the next search, so the endpoints are read first
     set endpoints {}
     foreach path_end [find_timing_paths -from [get_clocks clk_mem] -to [get_clocks clk_pix] \
-                          -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+                          -path_delay max -slack_max 0.3 -group_path_count 1000 -endpoint_path_count 1] {
         lappend endpoints [get_property $path_end endpoint]
     }
     set nets {}
@@ -432,7 +464,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {![string match blend.blend_sample1* $cell]} continue
         set clock_pin [get_pins $cell/CLK]
         set time [pin_arrival $clock_pin]
-        if {$time eq "" || $time + $balance_step > $latest} continue
+        if {$time eq "" || $time + $crossing_step > $latest} continue
         lappend nets [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
     }
 
@@ -448,9 +480,9 @@ for {set round 0} {$round < 3} {incr round} {
             if {$time ne ""} { set late [expr {max($late, $time)}] }
             lappend loads $iterm
         }
-        if {$driver eq "" || $late + $balance_step > $latest} continue
-        set box [$driver getBBox]
-        buffer_loads $net $loads sg13g2_buf_4 clk_pix_skew_[incr skewed] [$box xMin] [$box yMin]
+        if {$driver eq "" || $late + $crossing_step > $latest} continue
+        lassign [group_center $loads] x y
+        buffer_loads $net $loads sg13g2_buf_8 clk_pix_skew_[incr skewed] $x $y
         incr padded
     }
     utl::info FLW 75 "crossing skew round $round: $padded capture nets padded"
