@@ -109,7 +109,7 @@ grt-fast: grt
 	$(call stage,5_1_2_grt_fast,$(BUILD)/5_1_2_grt_fast.odb,flow/grt_fast.tcl flow/global_route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/grt_fast.tcl)
 
 route: grt-fast
-	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,$(OPENROAD_RUN) flow/route.tcl)
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl flow/reroute.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,$(OPENROAD_RUN) flow/route.tcl)
 
 fill: route
 	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,$(OPENROAD_RUN) flow/fill.tcl)
@@ -133,6 +133,9 @@ reports: final
 	    WARP_SDC=$$sdc WARP_MODE=$$mode WARP_CORNER=$$corner $(OPENROAD_RUN) flow/report.tcl \
 	        > $(BUILD)/reports/6_final_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/reports/6_final_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	@mkdir -p $(BUILD)/parasitics_flow
+	@ln -sfn ../reports/6_final_slow.spef $(BUILD)/parasitics_flow/slow_1p08V_125C.spef
+	@ln -sfn ../reports/6_final_fast.spef $(BUILD)/parasitics_flow/fast_1p32V_m40C.spef
 
 # =============================================================================
 # Checks
@@ -204,9 +207,12 @@ clock-breakdown:
 	done
 
 # Full sign-off from the built layout, then the project's own checks.
-# Every step runs, and any failure fails the target.
-signoff: final
+# Every step runs, and any failure fails the target. The hand-off views are
+# built first, without touching the committed ones, for the rebuilt check.
+RELEASE_RUN ?= route-06
+signoff: final reports
 	@status=0; \
+	$(MAKE) --no-print-directory views HANDOFF_COPY=0 HANDOFF_RUN=$(RELEASE_RUN) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

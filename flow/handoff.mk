@@ -3,11 +3,16 @@
 # =============================================================================
 
 HANDOFF_DB          ?= $(BUILD)/6_final.odb
-HANDOFF_SPEF_DIR    ?= $(SIGNOFF_OUT)/full/parasitics
+# The flow's extraction of make reports, which is sign-off's method; a
+# sign-off run's parasitics folder serves as well
+HANDOFF_SPEF_DIR    ?= $(BUILD)/parasitics_flow
 HANDOFF_NETLIST     ?= $(dir $(HANDOFF_DB))6_final.v
 HANDOFF_GDS         ?= $(dir $(HANDOFF_DB))6_final.gds
 HANDOFF_OUT         ?= $(BUILD)/handoff
 HANDOFF_LIBERTY_DIR ?= handoff
+# 0 leaves the committed views alone, so that sign-off's rebuilt check
+# compares them with the ones just built
+HANDOFF_COPY        ?= 1
 # Run name for the file headers, for example route-04
 HANDOFF_RUN         ?=
 STA                 ?= sta
@@ -65,8 +70,10 @@ views:
 	        || { tail -n 30 $$log; exit 1; }; \
 	    echo "views: $$corner timing model in $$(( $$(date +%s) - start )) s"; \
 	done
-	@cp $(HANDOFF_OUT)/warp.lef $(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/warp_$(lastword $(subst :, ,$(pair))).lib) \
-	    $(HANDOFF_LIBERTY_DIR)/
+	@if [ "$(HANDOFF_COPY)" = 1 ]; then \
+	    cp $(HANDOFF_OUT)/warp.lef $(foreach pair,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/warp_$(lastword $(subst :, ,$(pair))).lib) \
+	        $(HANDOFF_LIBERTY_DIR)/; \
+	fi
 	@ls -l $(HANDOFF_OUT) | tail -n +2
 
 # =============================================================================

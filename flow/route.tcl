@@ -1,29 +1,386 @@
 # =============================================================================
-# route.tcl: detailed routing and antenna check
+# route.tcl: detailed routing, post-route timing repair and antenna repair
 # =============================================================================
 
-source flow/common.tcl
-set ::clock_tree_built 1
-load_stage 5_1_2_grt_fast
+# Everything after the first detailed route runs in this one session. A
+# detailed route in a new session on a routed database re-routed every net
+# (route-05's ECO trial: 583,412 markers in its first iteration), and on
+# route-04 it stopped with DRT-1010 on wires that end at the edge of an
+# off-grid macro or port pin. Within the session that routed the design,
+# the router starts from its own wires and routes only the nets that have
+# none.
+#
+# The session loads the slow corner alone, as sign-off times it, so that
+# each divided clock takes its own corner's latency up to its divider.
+# Repair here is setup, slew and capacitance; hold at the fast corner is
+# judged by the final reports.
 
+source flow/common.tcl
+source flow/reroute.tcl
+
+read_db $build_dir/5_1_2_grt_fast.odb
+define_corners slow
+read_liberty -corner slow $cell_lib(slow)
+foreach lib $macro_libs(slow) { read_liberty -corner slow $lib }
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+warp_rc slow
+set_dont_use $dont_use_cells
+
+set block   [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
+if {![grt::have_routes]} { utl::error FLW 140 "5_1_2_grt_fast.odb holds no global routes" }
+set stage_start [clock seconds]
+proc elapsed {} { return "[expr {([clock seconds] - $::stage_start) / 60}] min" }
 
-# One detailed route. A second, incremental one on this database (for
-# diodes or timing repair after routing) read back the router's own jogs at
-# off-track pins as errors (DRT-1010, non-orthogonal wire) and, with those
-# nets torn up, ran past 250,000 violations, so antennas are repaired at
-# global route with a wide margin instead.
+# =============================================================================
+# First detailed route
+# =============================================================================
+
 # The router stops after iteration 8, its first guide-tile iteration. In
 # the first attempt of run route-03 iterations 0 to 7 took the markers from
 # 30,532 to 86 in 85 minutes; the guide-tile iterations that followed held
 # 74 markers for 22 and 17 minutes each on one thread, without an end in
 # sight.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/5_2_route_drc.rpt -save_guide_updates -verbose 1 \
-    -droute_end_iter 8
+routing_layers
+set markers [route_unrouted $reports/5_2_route_drc_0.rpt]
+utl::info FLW 141 "first detailed route: $markers router markers ([elapsed])"
 
-check_antennas -report_file $reports/5_2_route_antenna.rpt
+# =============================================================================
+# Extraction as at sign-off
+# =============================================================================
+
+# Sign-off extracts with the kit's OpenRCX rules and the cut resistances of
+# the technology LEF, and scales every capacitance by the corner's C_UNIT.
+# The same SPEF is read here, so that repair sees sign-off's wires.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+if {![file exists $rcx_rules]} { utl::error FLW 142 "no extraction rules $rcx_rules" }
+restore_cut_resistance
+define_process_corner -ext_model_index 0 X
+
+proc extract_slow {name} {
+    global block build_dir rcx_rules
+    foreach net [$block getNets] { $net destroyParasitics }
+    extract_parasitics -ext_model_file $rcx_rules
+    set raw $build_dir/$name.raw.spef
+    write_spef $raw
+    set stream [open $raw]
+    set text [read $stream]
+    close $stream
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT 1.12 PF" text] != 1} {
+        utl::error FLW 143 "$raw has no C_UNIT of 1 PF"
+    }
+    set spef $build_dir/$name.slow.spef
+    set stream [open $spef w]
+    puts -nonewline $stream $text
+    close $stream
+    file delete $raw
+    read_spef $spef
+    foreach net [$block getNets] { $net destroyParasitics }
+    file delete $spef
+}
+
+# One summary line a round: setup, TNS, failing endpoints, slew and
+# capacitance pins over the limit
+set timing_file $reports/5_2_route_timing.txt
+file delete $timing_file
+proc timing_line {label} {
+    global timing_file
+    set values [list [sta::worst_slack -max] [sta::total_negative_slack -max] \
+        [sta::endpoint_violation_count max] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set new [expr {![file exists $timing_file]}]
+    set stream [open $timing_file a]
+    if {$new} {
+        puts $stream [format "%-22s %10s %10s %10s %6s %6s" step "setup" "tns" "endpoints" "slew" "cap"]
+    }
+    puts $stream [format "%-22s %10.3f %10.3f %10d %6d %6d" $label {*}$values]
+    close $stream
+    return $values
+}
+
+# Master, place and nets of a cell. Pin swaps change the nets of a cell and
+# not its master.
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+proc all_cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+# Cells that are new or changed since the given states
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Legalize the given cells with every other cell locked, so that only they
+# move and the wires of the rest stay valid
+proc place_only {cells} {
+    set moving [dict create]
+    foreach inst $cells { dict set moving [$inst getName] 1 }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# =============================================================================
+# Timing repair on the routed design
+# =============================================================================
+
+# Signal nets of a cell whose master or place changed, and nets whose pins
+# changed, since the given net states
+proc net_states {} {
+    set states [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set states [$net getName] [lsort $pins]
+    }
+    return $states
+}
+proc unroute_nets {cells_before nets_before extra_nets} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach name $extra_nets { dict set touched $name 1 }
+    dict for {name pins} [net_states] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        lassign [dict get $cells_before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 144 "no net $name in the database" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [dict size $touched]
+}
+
+# Weak drivers of long routed nets. route-05 routed with an sg13g2_o21ai_1
+# driving 216 fF into an SRAM address pin (2.51 ns, so-05 -1.048 ns) and an
+# sg13g2_xnor2_1 driving 117 fF into the blender (1.19 ns, -0.579 ns):
+# global route had estimated both loads far smaller. The kit has no
+# stronger o21ai or xnor2, and repair_design failed to rebuffer such nets
+# on extracted wires (RSZ-0075 on both drivers in route-05's ECO trial),
+# where its first round left -1.170 ns. So every driver whose output slew
+# at the slow corner exceeds eco_slew on a path within eco_window of
+# failing, or exceeds 2.0 ns (80% of Liberty's 2.507 ns) anywhere, gets one
+# sg13g2_buf_8 beside it that takes all its loads: the driver then sees a
+# short net, and the buffer drives the long one.
+set eco_slew      0.60
+set eco_slew_high 2.00
+set eco_window    0.30
+set eco_buffer sg13g2_buf_8
+proc buffer_weak_drivers {tag} {
+    global eco_slew eco_slew_high eco_window eco_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $eco_buffer]
+    set drivers {}
+    foreach pin [get_pins -filter "direction == output" */*] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew < $eco_slew} continue
+        set slack [get_property $pin slack_max]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set near [expr {[string is double -strict $slack] && $slack < $eco_window}]
+        set high [expr {$slew > $eco_slew_high}]
+        if {!$near && !$high} continue
+        lappend drivers [list $iterm $net]
+    }
+    set count 0
+    foreach pair $drivers {
+        lassign $pair iterm net
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} { lappend loads $load }
+        }
+        if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+        set inst [$iterm getInst]
+        set name eco_${tag}_[incr count]
+        set buffer [odb::dbInst_create $block $master $name]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block ${name}_net]
+        foreach load $loads {
+            $load disconnect
+            $load connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+    }
+    return $count
+}
+
+# A small setup margin is kept for the re-routed nets. Sizing and pin swaps
+# follow the buffering.
+set eco_setup_margin 0.05
+set eco_rounds 2
+set eco_cells 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_slow 5_2_route_eco_$round
+    lassign [timing_line "routed, round $round"] worst tns count slews caps
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 3 \
+        > $reports/5_2_route_eco_${round}_setup.txt
+    if {$worst >= $eco_setup_margin && $slews == 0 && $caps == 0} break
+
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets_before [net_states]
+    set before [all_cell_states]
+    global_route -start_incremental
+    set buffers [buffer_weak_drivers $round]
+    utl::info FLW 153 "round $round: $buffers weak drivers buffered"
+    repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin \
+        -repair_tns $tns_end_percent
+    set changed [changed_cells $before]
+    utl::info FLW 145 "round $round: [llength $changed] new, resized or reconnected cells"
+    if {[llength $changed] == 0} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
+    incr eco_cells [llength $changed]
+    set moving {}
+    foreach inst $changed {
+        if {![dict exists $cells_before [$inst getName]]
+            || [lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+            lappend moving $inst
+        }
+    }
+    place_only $moving
+    set nets [unroute_nets $cells_before $nets_before {}]
+    global_route -end_incremental -allow_congestion
+    global_connect
+    set markers [route_unrouted $reports/5_2_route_drc_eco_$round.rpt]
+    utl::info FLW 146 "round $round: $nets nets routed again, $markers router markers ([elapsed])"
+}
+
+# =============================================================================
+# Antenna repair
+# =============================================================================
+
+# Global route's repair with a 60% margin left 100 nets over the ratio after
+# detailed routing in route-05: the detailed routes run longer on Metal3
+# than their guides. Each round gives the nets over the ratio diodes beside
+# their gates (every other cell locked), removes their wires and routes them
+# again.
+set antenna_rounds 2
+set antenna_margin 20
+set antenna_counts {}
+
+proc antenna_nets {file} {
+    file delete $file
+    set count [check_antennas -report_file $file]
+    if {![file exists $file]} { utl::error FLW 147 "check_antennas wrote no $file" }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set nets [dict create]
+    set net ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq ""} { utl::error FLW 148 "$file: violation outside a net" }
+            dict set nets $net 1
+        }
+    }
+    if {![string is integer -strict $count] || [dict size $nets] != $count} {
+        utl::error FLW 149 "check_antennas returned $count, $file lists [dict size $nets] nets"
+    }
+    return [dict keys $nets]
+}
+
+for {set round 0} {1} {incr round} {
+    set violating [antenna_nets $reports/5_2_route_antenna_$round.rpt]
+    lappend antenna_counts [llength $violating]
+    utl::info FLW 150 "antenna round $round: [llength $violating] nets over the ratio"
+    if {[llength $violating] == 0 || $round == $antenna_rounds} break
+
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets_before [net_states]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $antenna_margin
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    set nets [unroute_nets $cells_before $nets_before $violating]
+    global_route -end_incremental -allow_congestion
+    global_connect
+    set markers [route_unrouted $reports/5_2_route_drc_antenna_$round.rpt]
+    utl::info FLW 151 "antenna round $round: $nets nets routed again, $markers router markers ([elapsed])"
+}
+file copy -force $reports/5_2_route_antenna_$round.rpt $reports/5_2_route_antenna.rpt
+
+# =============================================================================
+# Result
+# =============================================================================
+
+extract_slow 5_2_route_final
+timing_line "final"
+report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 3 \
+    > $reports/5_2_route_setup.txt
+set stream [open $timing_file a]
+puts $stream "cells changed by timing repair: $eco_cells"
+puts $stream "antenna nets by round: $antenna_counts"
+puts $stream "router markers at the end: $markers"
+puts $stream "stage time: [elapsed]"
+close $stream
+puts [exec cat $timing_file]
+if {$markers > 0} {
+    utl::warn FLW 152 "$markers router markers remain, see the last 5_2_route_drc_*.rpt"
+}
+
 global_connect
-
 save_stage 5_2_route

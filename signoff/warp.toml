@@ -92,3 +92,20 @@ reason = "asserted asynchronously and released through the clk_cfg reset synchro
 scheme = "qualified"
 from = ["regs.coef[*]_reg", "regs.cam_width[*]_reg", "regs.cam_height[*]_reg", "regs.frame_width[*]_reg", "regs.frame_height[*]_reg", "regs.mesh_stride[*]_reg", "regs.mesh_base[*]_reg", "regs.cam_stride[*]_reg", "regs.cam_base[*]_reg"]
 reason = "the register set is held while the request is asserted, and the shadow copy is enabled from the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Hand-off views: make signoff builds them into build/warp/handoff from the
+# final database (make views HANDOFF_COPY=0) before this run
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/warp.lef"
+built = "build/warp/handoff/warp.lef"
+
+[[rebuilt]]
+committed = "handoff/warp_slow_1p08V_125C.lib"
+built = "build/warp/handoff/warp_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/warp_fast_1p32V_m40C.lib"
+built = "build/warp/handoff/warp_fast_1p32V_m40C.lib"
