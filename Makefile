@@ -24,7 +24,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 .PHONY: all synth floorplan macros scan pdn place chains cts shift-tree repair-slow \
         repair-fast repair-shift grt grt-fast route fill final reports scan-sim \
         check-floorplan clean model formal xcheck function early \
-        clock-report clock-breakdown signoff ci
+        clock-report clock-breakdown clock-slew signoff ci
 
 all: place
 
@@ -205,6 +205,12 @@ clock-breakdown:
 	        $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/clock_breakdown.tcl \
 	        > $(BUILD)/reports/clock_breakdown_$$corner.txt 2>&1 || exit 1; \
 	done
+
+# Clock-pin slew at the typical corner from estimated wires, on a stage's
+# database (an estimate for judging a tree before routing)
+CLOCK_SLEW_INPUT ?= 4_2_cts
+clock-slew:
+	WARP_INPUT=$(CLOCK_SLEW_INPUT) $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/clock_slew.tcl
 
 # Full sign-off from the built layout, then the project's own checks.
 # Every step runs, and any failure fails the target. The hand-off views are

@@ -129,20 +129,21 @@ covered. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's registers at the fill, output and register ports
 must be clocked at the same time as the block's. The table gives the
 block's insertion delay from each clock pin, measured by the clock report
-of route-05 with the flow's extraction (sign-off's method).
+of route-06 with the flow's extraction (sign-off's method).
 
 ========= ======= ============= ============= ========== =============
 Clock     Sinks   Latest, slow  Earliest,     Skew,      Latest, fast
                                 slow          slow
 ========= ======= ============= ============= ========== =============
-clk_mem   3335    2.956 ns      2.571 ns      0.384 ns   1.271 ns
-clk_pix   2212    2.798 ns      2.486 ns      0.312 ns   1.162 ns
-clk_mesh  560     2.993 ns      2.630 ns      0.363 ns   1.273 ns
-clk_cfg   1558    1.608 ns      1.269 ns      0.339 ns   0.676 ns
+clk_mem   3335    3.010 ns      2.655 ns      0.355 ns   1.287 ns
+clk_pix   2212    2.847 ns      2.548 ns      0.299 ns   1.189 ns
+clk_mesh  560     2.997 ns      2.692 ns      0.305 ns   1.259 ns
+clk_cfg   1558    1.652 ns      1.310 ns      0.343 ns   0.677 ns
 ========= ======= ============= ============= ========== =============
 
 The target insertion is 3.0 ns for the ratio clocks and 2.7 ns for
-clk_cfg, and route-05 meets it, clk_mesh by 7 ps.
+clk_cfg. Route-06 meets it for clk_pix, clk_mesh (by 3 ps) and clk_cfg,
+and clk_mem is 10 ps over at the slow corner.
 
 3.3 Crossings
 -------------
@@ -168,9 +169,9 @@ resets                    clk_mem and clk_cfg synchronizers   block spec. 9.2
 
 The clk_cfg crossings and both reset inputs are bounded by
 ``set_max_delay 7.0`` with ``-ignore_clock_latency`` and carry no hold
-check. The clock report of route-05 found hold met on all crossings among
-the ratio clocks at both corners, and setup met except clk_mem to clk_pix
-(-0.579 ns) and clk_pix to clk_mem (-0.468 ns) at the slow corner.
+check. The clock report of route-06 found setup met on all crossings among
+the ratio clocks at both corners, and hold met except clk_pix to clk_mem
+at the fast corner (-0.005 ns, one SRAM address pin).
 
 4. Resets
 =========
@@ -248,26 +249,26 @@ request within 64 clk_mem cycles and one beat per cycle after that, and
 6.1 Chains
 ----------
 
-The block has full scan. In route-04, ``scan_en`` drives the scan select
-of 7,611 scan flops and the test enable of 170 ``sg13g2_slgcp_1`` clock
+The block has full scan. In route-06, ``scan_en`` drives the scan select
+of 7,640 scan flops and the test enable of 1,173 ``sg13g2_slgcp_1`` clock
 gates. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They
 are stitched by location after placement, and the RTL ties ``scan_out`` low
 until then. Where a chain passes from one clock tree to another, an
 ``sg13g2_dllrq_1`` lockup latch, open while the launching clock is low,
 holds the bit for the next tree's edge. The table gives the 17 latches and
-the chains of route-04, whose longest has 952 flops.
+the chains of route-06, each of 955 flops.
 
 ====== ======= ======== ==================================
 Chain  Flops   Latches  Trees in order
 ====== ======= ======== ==================================
-0      951     2        clk_cfg, clk_mem, clk_pix
-1      951     3        clk_cfg, clk_mem, clk_pix, clk_mesh
-2      952     3        clk_cfg, clk_mem, clk_pix, clk_mesh
-3      951     3        clk_cfg, clk_mem, clk_pix, clk_mesh
-4      951     2        clk_mem, clk_pix, clk_mesh
-5      952     2        clk_mem, clk_pix, clk_mesh
-6      951     1        clk_mem, clk_pix
-7      952     1        clk_mem, clk_pix
+0      955     2        clk_cfg, clk_mem, clk_pix
+1      955     3        clk_cfg, clk_mem, clk_pix, clk_mesh
+2      955     3        clk_cfg, clk_mem, clk_pix, clk_mesh
+3      955     3        clk_cfg, clk_mem, clk_pix, clk_mesh
+4      955     2        clk_mem, clk_pix, clk_mesh
+5      955     2        clk_mem, clk_pix, clk_mesh
+6      955     1        clk_mem, clk_pix
+7      955     1        clk_mem, clk_pix
 ====== ======= ======== ==================================
 
 The scan shift simulation of route-04 passed 15,877 bits on the eight
@@ -337,15 +338,15 @@ Power was computed on the final netlist with the activity of the
 testbench's sustained workload run (a 10 x 4 block frame with four seam
 blocks), in func mode at the typical corner (1.20 V, 25 C). The static drop
 was computed at that power with each net fed at its TopMetal1 pins as
-ideal sources. The table gives the results of sign-off run so-04 on
-route-04.
+ideal sources. The table gives the results of sign-off run so-06 on
+route-06.
 
 ===================== =========== ============ ==========
 Figure                Value       Limit        Run
 ===================== =========== ============ ==========
-Total power           24.49 mW                 so-04
-Static drop, VDD      0.13%       2.5%         so-04
-Static drop, VSS      0.31%       2.5%         so-04
+Total power           32.6 mW                  so-06
+Static drop, VDD      0.30%       2.5%         so-06
+Static drop, VSS      0.20%       2.5%         so-06
 ===================== =========== ============ ==========
 
 The drop of the chip's grid down to the TopMetal1 straps adds to these
@@ -474,41 +475,29 @@ unconstrained endpoint.
 10. Open items
 ==============
 
-The block is not signed off. The last run of the sign-off command, so-04
-on route-04, gave SIGNOFF FAIL. Route-05 carries two RTL changes (the
-specification's Section 12) and new clock trees, and was routed to GDS
-with 0 router markers. It has been timed with the flow's extraction,
-which follows sign-off's method and gave so-04's slack on route-04, and by
-a partial run of the sign-off command (so-05, SIGNOFF FAIL, 8 checks
-passed, among them routing, sdc and hold). Its DRC, LVS, power, IR drop
-and gate-level simulation are not yet judged. Every item below is an entry
-of the pending list:
+The block is not signed off. The last run of the sign-off command, so-06
+on route-06, gave SIGNOFF FAIL: every check passed except routing, DRC,
+slack and electrical. Every item below is an entry of the pending list:
 
-- Clock-pin slew at the typical corner is 365 ps against 150 ps on 2,601
-  of 7,657 clock pins, because clock gates drive up to 8 registers within
-  150 um without a leaf buffer.
+- Routing and DRC find 48,042 minimum-area results on Metal2 to Metal4
+  and 7 width or spacing results on Metal2. The routing stage extracted
+  its own routed design for timing repair, and that extraction rewrote
+  every wire without the router's minimum-area patches.
 
-- Setup at the slow corner misses by 1.048 ns on ``clocks.mem_slot_reg``
-  to an address pin of ``cache.half[0].bank[2]``, where an
-  ``sg13g2_o21ai_1`` drives 216 fF, and by 0.579 ns on the clk_mem to
-  clk_pix crossing from the filter's vertical stage into
-  ``blend.blend_sample1``. The clk_pix to clk_mem crossing misses by
-  0.468 ns. Hold is met in both modes at both corners (+0.018 ns fast).
-- Slew exceeds the limit on 15 pins (worst 3.20 ns against 2.51 ns, the
-  address net above), capacitance on 3 cache capture outputs, and fanout
-  on 19 pins in the flow's report (so-05 passed fanout).
-- 100 nets exceed the antenna ratio after detailed routing, worst 655.4.
-  A repair after routing needs a second detailed route in the routing
-  session, which the flow does not run yet.
+- Hold at the fast corner misses by 5 ps at the ``A_ADDR[1]`` pin of
+  ``cache.half[1].bank[1]``, from ``filter.pix_ix1[2]_reg`` (clk_pix to
+  clk_mem), on 1 of 15,419 endpoints. The routing stage's setup repair
+  buffered a driver on that path, and that stage times the slow corner
+  only. Setup is met at every corner in both modes.
+- One cache capture register output (``cache.half[1].bank[2].
+  bank_capture[18]_reg/Q``) drives 309 fF against its limit of 300 fF.
+- The project's clock report gives clk_mem an insertion of 3.010 ns at the
+  slow corner against the 3.0 ns target. Skew and crossing skew are within
+  0.6 ns at both corners (at most 0.355 and 0.459 ns at slow).
 
-The clock trees meet the insertion and skew limits at both corners on
-route-05: insertion 2.956, 2.798, 2.993 and 1.608 ns at slow for clk_mem,
-clk_pix, clk_mesh and clk_cfg, skew at most 0.384 ns and crossing skew at
-most 0.555 ns. The margin to the 3.0 ns insertion limit is 7 ps for
-clk_mesh. The divider flops' shift-mode port skew and the scan_in budget
-in func mode passed in so-05.
-The views in ``handoff/`` were written from route-05 with the flow's
-parasitics. The throughput of one pixel per clk_pix cycle is guaranteed
+The views in ``handoff/`` were written from route-06 with the flow's
+parasitics, and sign-off's rebuilt check compares them with views built
+afresh from the final database. The throughput of one pixel per clk_pix cycle is guaranteed
 for frames at least two blocks wide. The 1 x 8 frame reached it in run
 fn-07, with a seam fill of 505 cycles against the 478-cycle budget.
 

@@ -279,9 +279,19 @@ Area is the placed standard-cell area.
      - 0
      - 889,642
      - clock trees within insertion and skew; figures from the flow's sign-off-style extraction, no sign-off run yet
+   * - route-06
+     - detailed route
+     - per-bank crossbar selects
+     - +0.048
+     - 0.000
+     - -0.005 fast (1 endpoint), +0.018 shift
+     - 0
+     - 0
+     - 889,642
+     - leaf buffers behind clock gates, repair inside the routing session; full sign-off so-06: SIGNOFF FAIL, minimum-area patches lost to the stage's extraction, misses in signoff/pending
 
-The WNS and TNS figures are clk_mem's. clk_pix, clk_mesh and clk_cfg met
-in every run. The records below give the causes and fixes.
+The WNS and TNS figures are clk_mem's. clk_mesh and clk_cfg met in every
+run, and clk_pix in every run but route-05 (-0.579 ns). The records below give the causes and fixes.
 
 2. Records
 ==========
@@ -293,3 +303,4 @@ in every run. The records below give the causes and fixes.
 - ``route_03.rst``: place-09 to route-03, the second pass, and sign-off run so-03.
 - ``route_04.rst``: place-13 and route-04, the third pass, and sign-off run so-04.
 - ``route_05.rst``: place-14 and route-05, the fourth pass, with the clock tree breakdown.
+- ``route_06.rst``: route-06, the fifth pass, with repair inside the routing session, and sign-off run so-06.
