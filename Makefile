@@ -109,7 +109,7 @@ grt-fast: grt
 	$(call stage,5_1_2_grt_fast,$(BUILD)/5_1_2_grt_fast.odb,flow/grt_fast.tcl flow/global_route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/grt_fast.tcl)
 
 route: grt-fast
-	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl flow/reroute.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,$(OPENROAD_RUN) flow/route.tcl)
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,WARP_OPENROAD=$(OPENROAD) $(OPENROAD_RUN) flow/route.tcl)
 
 fill: route
 	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,$(OPENROAD_RUN) flow/fill.tcl)
@@ -215,7 +215,7 @@ clock-slew:
 # Full sign-off from the built layout, then the project's own checks.
 # Every step runs, and any failure fails the target. The hand-off views are
 # built first, without touching the committed ones, for the rebuilt check.
-RELEASE_RUN ?= route-06
+RELEASE_RUN ?= route-07
 signoff: final reports
 	@status=0; \
 	$(MAKE) --no-print-directory views HANDOFF_COPY=0 HANDOFF_RUN=$(RELEASE_RUN) || status=1; \

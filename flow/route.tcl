@@ -12,8 +12,9 @@
 #
 # The session loads the slow corner alone, as sign-off times it, so that
 # each divided clock takes its own corner's latency up to its divider.
-# Repair here is setup, slew and capacitance; hold at the fast corner is
-# judged by the final reports.
+# Repair here is setup, slew and capacitance at the slow corner, and hold
+# at the fast corner from the hold list of the extraction process
+# (flow/extract.tcl), which loads the fast corner alone.
 
 source flow/common.tcl
 source flow/reroute.tcl
@@ -49,54 +50,82 @@ set markers [route_unrouted $reports/5_2_route_drc_0.rpt]
 utl::info FLW 141 "first detailed route: $markers router markers ([elapsed])"
 
 # =============================================================================
-# Extraction as at sign-off
+# Extraction as at sign-off, in a session of its own
 # =============================================================================
 
 # Sign-off extracts with the kit's OpenRCX rules and the cut resistances of
 # the technology LEF, and scales every capacitance by the corner's C_UNIT.
-# The same SPEF is read here, so that repair sees sign-off's wires.
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-if {![file exists $rcx_rules]} { utl::error FLW 142 "no extraction rules $rcx_rules" }
-restore_cut_resistance
-define_process_corner -ext_model_index 0 X
+# extract_parasitics rewrites the wires of the database that it extracts
+# and drops the router's minimum-area patches (route-06: 9,760 minimum-area
+# markers at sign-off), so this session never extracts: it writes its
+# database to a file, flow/extract.tcl extracts that copy in an OpenROAD
+# process of its own, and only the slow SPEF is read back here. The same
+# process times hold at the fast corner with its own SPEF, one corner a
+# session as at sign-off, and lists the endpoints under hold_fix_margin.
+set openroad_cmd [expr {[info exists ::env(WARP_OPENROAD)] ? $::env(WARP_OPENROAD) : "openroad"}]
+set hold_fix_margin 0.02
+set hold_ends {}
+set hold_worst ""
+set hold_failing ""
 
-proc extract_slow {name} {
-    global block build_dir rcx_rules
-    foreach net [$block getNets] { $net destroyParasitics }
-    extract_parasitics -ext_model_file $rcx_rules
-    set raw $build_dir/$name.raw.spef
-    write_spef $raw
-    set stream [open $raw]
-    set text [read $stream]
-    close $stream
-    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT 1.12 PF" text] != 1} {
-        utl::error FLW 143 "$raw has no C_UNIT of 1 PF"
+proc extract_routed {name} {
+    global build_dir openroad_cmd hold_fix_margin hold_ends hold_worst hold_failing
+    set stem $build_dir/$name
+    set database $stem.extract.odb
+    foreach file [list $stem.slow.spef $stem.fast.spef $stem.fast_hold.txt] { file delete $file }
+    write_db $database
+    set ::env(WARP_EXTRACT_DB) $database
+    set ::env(WARP_EXTRACT_STEM) $stem
+    set ::env(WARP_HOLD_MARGIN) $hold_fix_margin
+    if {[catch {exec $openroad_cmd -exit -no_init -threads [ord::thread_count] flow/extract.tcl \
+                    >& $stem.extract.log} message]} {
+        utl::error FLW 154 "extraction of $database failed (see $stem.extract.log): $message"
     }
-    set spef $build_dir/$name.slow.spef
-    set stream [open $spef w]
-    puts -nonewline $stream $text
+    file delete $database
+    foreach file [list $stem.slow.spef $stem.fast.spef $stem.fast_hold.txt] {
+        if {![file exists $file]} { utl::error FLW 155 "extraction wrote no $file" }
+    }
+    read_spef $stem.slow.spef
+    file delete $stem.slow.spef
+
+    # Hold list: a header with the worst slack and failing count, then
+    # one line an endpoint
+    set stream [open $stem.fast_hold.txt]
+    set lines [split [string trim [read $stream]] \n]
     close $stream
-    file delete $raw
-    read_spef $spef
-    foreach net [$block getNets] { $net destroyParasitics }
-    file delete $spef
+    if {![regexp {worst hold (-?[\d.]+) ns, (\d+) failing} [lindex $lines 0] -> hold_worst hold_failing]} {
+        utl::error FLW 156 "$stem.fast_hold.txt: no header"
+    }
+    set hold_ends {}
+    foreach line [lrange $lines 1 end] {
+        if {[regexp {^(-?[\d.]+) port (\S+)$} $line -> slack port]} {
+            lappend hold_ends [list $slack port $port]
+        } elseif {[regexp {^(-?[\d.]+) (\S+) (\S+)$} $line -> slack inst pin]} {
+            lappend hold_ends [list $slack $inst $pin]
+        } else {
+            utl::error FLW 157 "$stem.fast_hold.txt: unparsed line: $line"
+        }
+    }
+    file delete $stem.fast.spef
 }
 
 # One summary line a round: setup, TNS, failing endpoints, slew and
-# capacitance pins over the limit
+# capacitance pins over the limit at the slow corner, and the worst hold
+# slack and failing hold endpoints at the fast corner
 set timing_file $reports/5_2_route_timing.txt
 file delete $timing_file
 proc timing_line {label} {
-    global timing_file
+    global timing_file hold_worst hold_failing
     set values [list [sta::worst_slack -max] [sta::total_negative_slack -max] \
         [sta::endpoint_violation_count max] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        $hold_worst $hold_failing]
     set new [expr {![file exists $timing_file]}]
     set stream [open $timing_file a]
     if {$new} {
-        puts $stream [format "%-22s %10s %10s %10s %6s %6s" step "setup" "tns" "endpoints" "slew" "cap"]
+        puts $stream [format "%-22s %10s %10s %10s %6s %6s %10s %6s" step "setup" "tns" "endpoints" "slew" "cap" "hold fast" "ends"]
     }
-    puts $stream [format "%-22s %10.3f %10.3f %10d %6d %6d" $label {*}$values]
+    puts $stream [format "%-22s %10.3f %10.3f %10d %6d %6d %10.3f %6d" $label {*}$values]
     close $stream
     return $values
 }
@@ -203,31 +232,77 @@ proc unroute_nets {cells_before nets_before extra_nets} {
 # at the slow corner exceeds eco_slew on a path within eco_window of
 # failing, or exceeds 2.0 ns (80% of Liberty's 2.507 ns) anywhere, gets one
 # sg13g2_buf_8 beside it that takes all its loads: the driver then sees a
-# short net, and the buffer drives the long one.
+# short net, and the buffer drives the long one. route-06 left an
+# sg13g2_sdfrbpq_1 output at 308.8 fF against its 300 fF limit (so-06) with
+# a slew under eco_slew, so a driver whose extracted load exceeds
+# eco_cap_share of its Liberty capacitance limit is buffered as well.
 set eco_slew      0.60
 set eco_slew_high 2.00
 set eco_window    0.30
+set eco_cap_share 0.90
 set eco_buffer sg13g2_buf_8
+
+# Output pins' max_capacitance in pF from the slow Liberty, by cell/pin,
+# with the library default for pins that give none
+proc liberty_cap_limits {lib} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp {default_max_capacitance\s*:\s*([\d.]+)} $text -> default]} {
+        utl::error FLW 158 "$lib has no default_max_capacitance"
+    }
+    set limits [dict create default $default]
+    set cell ""
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+            dict set limits $cell/$pin $value
+        }
+    }
+    return $limits
+}
+set cap_limits [liberty_cap_limits $cell_lib(slow)]
+
+# A new cell and net name, prefix_N with the lowest N not in the database
+proc new_cell_name {prefix} {
+    set block [ord::get_db_block]
+    for {set n [incr ::name_counter($prefix)]} {1} {set n [incr ::name_counter($prefix)]} {
+        set name ${prefix}_$n
+        if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} { return $name }
+    }
+}
+
 proc buffer_weak_drivers {tag} {
-    global eco_slew eco_slew_high eco_window eco_buffer
+    global eco_slew eco_slew_high eco_window eco_cap_share eco_buffer cap_limits
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $eco_buffer]
+    set scene [lindex [sta::scenes] 0]
     set drivers {}
+    set by_cap 0
     foreach pin [get_pins -filter "direction == output" */*] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew < $eco_slew} continue
-        set slack [get_property $pin slack_max]
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set near [expr {[string is double -strict $slack] && $slack < $eco_window}]
-        set high [expr {$slew > $eco_slew_high}]
-        if {!$near && !$high} continue
+        set slew [get_property $pin slew_max]
+        set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+        set limit [expr {[dict exists $cap_limits $key] ? [dict get $cap_limits $key] : [dict get $cap_limits default]}]
+        set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e12}]
+        set heavy [expr {$load > $eco_cap_share * $limit}]
+        if {!$heavy && ($slew eq "" || $slew < $eco_slew)} continue
+        set slack [get_property $pin slack_max]
+        set near [expr {$slew ne "" && $slew >= $eco_slew && [string is double -strict $slack] && $slack < $eco_window}]
+        set high [expr {$slew ne "" && $slew > $eco_slew_high}]
+        if {!$near && !$high && !$heavy} continue
+        if {$heavy} { incr by_cap }
         lappend drivers [list $iterm $net]
     }
+    utl::info FLW 159 "[llength $drivers] weak drivers, $by_cap of them over [expr {round($eco_cap_share * 100)}]% of their capacitance limit"
     set count 0
     foreach pair $drivers {
         lassign $pair iterm net
@@ -237,7 +312,8 @@ proc buffer_weak_drivers {tag} {
         }
         if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
         set inst [$iterm getInst]
-        set name eco_${tag}_[incr count]
+        set name [new_cell_name eco_$tag]
+        incr count
         set buffer [odb::dbInst_create $block $master $name]
         lassign [$inst getLocation] x y
         $buffer setLocation $x $y
@@ -253,17 +329,66 @@ proc buffer_weak_drivers {tag} {
     return $count
 }
 
+# Fast-corner hold. route-06's setup repair here sped up a path into an
+# SRAM address pin (buffer eco_1_31) and so-06 found hold at the fast
+# corner 5 ps short there. Each endpoint that the extraction process lists
+# under hold_fix_margin gets a cell in front of its pin, placed at the pin:
+# sg13g2_buf_1 where up to 30 ps are missing, sg13g2_dlygate4sd1_1 where
+# more are, each only where the endpoint's slow-corner setup slack leaves
+# room for the cell's slow delay (hold_setup_room). The next extraction
+# judges the result.
+set hold_setup_room [dict create sg13g2_buf_1 0.25 sg13g2_dlygate4sd1_1 0.60]
+set hold_skipped {}
+proc buffer_hold_ends {tag} {
+    global hold_ends hold_fix_margin hold_setup_room hold_skipped
+    set block [ord::get_db_block]
+    set count 0
+    foreach end $hold_ends {
+        lassign $end slack inst_name pin_name
+        if {$inst_name eq "port"} {
+            lappend hold_skipped "$pin_name (output port, [format %.3f $slack] ns)"
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { utl::error FLW 165 "no instance $inst_name in the database" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} { utl::error FLW 166 "no pin $pin_name on $inst_name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { utl::error FLW 167 "$inst_name/$pin_name has no net" }
+        set cell [expr {$hold_fix_margin - $slack <= 0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+        set setup [get_property [get_pins $inst_name/$pin_name] slack_max]
+        if {![string is double -strict $setup]} { set setup 1e9 }
+        if {$setup < [dict get $hold_setup_room $cell]} {
+            lappend hold_skipped "$inst_name/$pin_name (hold [format %.3f $slack] ns, setup [format %.3f $setup] ns)"
+            continue
+        }
+        set name [new_cell_name hold_$tag]
+        incr count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [$inst getLocation] x y }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+    }
+    return $count
+}
+
 # A small setup margin is kept for the re-routed nets. Sizing and pin swaps
-# follow the buffering.
+# follow the buffering, and hold cells come last.
 set eco_setup_margin 0.05
-set eco_rounds 2
+set eco_rounds 3
 set eco_cells 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    extract_slow 5_2_route_eco_$round
+    extract_routed 5_2_route_eco_$round
     lassign [timing_line "routed, round $round"] worst tns count slews caps
     report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 3 \
         > $reports/5_2_route_eco_${round}_setup.txt
-    if {$worst >= $eco_setup_margin && $slews == 0 && $caps == 0} break
+    if {$worst >= $eco_setup_margin && $slews == 0 && $caps == 0 && [llength $hold_ends] == 0} break
 
     set cells_before [dict create]
     foreach inst [$block getInsts] {
@@ -274,8 +399,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     set buffers [buffer_weak_drivers $round]
     utl::info FLW 153 "round $round: $buffers weak drivers buffered"
-    repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin \
-        -repair_tns $tns_end_percent
+    if {$worst < $eco_setup_margin} {
+        repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin \
+            -repair_tns $tns_end_percent
+    }
+    set held [buffer_hold_ends $round]
+    utl::info FLW 168 "round $round: $held hold cells of [llength $hold_ends] endpoints under $hold_fix_margin ns at fast"
     set changed [changed_cells $before]
     utl::info FLW 145 "round $round: [llength $changed] new, resized or reconnected cells"
     if {[llength $changed] == 0} {
@@ -367,7 +496,7 @@ file copy -force $reports/5_2_route_antenna_$round.rpt $reports/5_2_route_antenn
 # Result
 # =============================================================================
 
-extract_slow 5_2_route_final
+extract_routed 5_2_route_final
 timing_line "final"
 report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 3 \
     > $reports/5_2_route_setup.txt
@@ -375,6 +504,8 @@ set stream [open $timing_file a]
 puts $stream "cells changed by timing repair: $eco_cells"
 puts $stream "antenna nets by round: $antenna_counts"
 puts $stream "router markers at the end: $markers"
+puts $stream "fast-corner hold endpoints under $hold_fix_margin ns at the end: [llength $hold_ends]"
+puts $stream "hold endpoints left without a cell: [expr {[llength $hold_skipped] ? [join $hold_skipped {; }] : {none}}]"
 puts $stream "stage time: [elapsed]"
 close $stream
 puts [exec cat $timing_file]
