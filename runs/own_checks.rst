@@ -66,6 +66,11 @@ input, to show that it can fail. The table gives the results.
      - ``make scan-sim``
      - see ``route_04.rst`` (route-04)
      - route-01's netlist with one scan input rewired: chain 4, 539 bits wrong, exit 1
+   * - minimum-area patch count
+     - ``flow/fill.tcl`` (fill stage, ``make final``)
+     - 38,608 routed nets with 85,850 patches (route-07)
+     - route-06's routed database, whose wires an in-session extraction had rewritten:
+       ``0 routed nets carry 0 minimum-area patches``, ``FLW-0171``, exit 1
    * - wire RC fit
      - ``python3 flow/fit_rc.py DEF SPEF RUN > flow/rc.tcl``
      - route-03's DEF and so-03's typical SPEF: 47,123 nets, median capacitance error 13.5%

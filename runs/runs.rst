@@ -289,6 +289,16 @@ Area is the placed standard-cell area.
      - 0
      - 889,642
      - leaf buffers behind clock gates, repair inside the routing session; full sign-off so-06: SIGNOFF FAIL, minimum-area patches lost to the stage's extraction, misses in signoff/pending
+   * - route-07
+     - detailed route
+     - per-bank crossbar selects
+     - +0.046
+     - 0.000
+     - +0.025 fast, +0.025 shift
+     - 0
+     - 0
+     - 889,642
+     - route-06's trees and global route; extraction in a process of its own (patches kept), fast-corner hold and capacitance in the routing stage's repair; full sign-off so-07
 
 The WNS and TNS figures are clk_mem's. clk_mesh and clk_cfg met in every
 run, and clk_pix in every run but route-05 (-0.579 ns). The records below give the causes and fixes.
@@ -304,3 +314,4 @@ run, and clk_pix in every run but route-05 (-0.579 ns). The records below give t
 - ``route_04.rst``: place-13 and route-04, the third pass, and sign-off run so-04.
 - ``route_05.rst``: place-14 and route-05, the fourth pass, with the clock tree breakdown.
 - ``route_06.rst``: route-06, the fifth pass, with repair inside the routing session, and sign-off run so-06.
+- ``route_07.rst``: route-07, the sixth pass, with extraction in a process of its own, and sign-off run so-07.
