@@ -129,21 +129,21 @@ covered. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's registers at the fill, output and register ports
 must be clocked at the same time as the block's. The table gives the
 block's insertion delay from each clock pin, measured by the clock report
-of route-06 with the flow's extraction (sign-off's method).
+of route-07 with the parasitics of sign-off run so-07.
 
 ========= ======= ============= ============= ========== =============
 Clock     Sinks   Latest, slow  Earliest,     Skew,      Latest, fast
                                 slow          slow
 ========= ======= ============= ============= ========== =============
-clk_mem   3335    3.010 ns      2.655 ns      0.355 ns   1.287 ns
-clk_pix   2212    2.847 ns      2.548 ns      0.299 ns   1.189 ns
-clk_mesh  560     2.997 ns      2.692 ns      0.305 ns   1.259 ns
-clk_cfg   1558    1.652 ns      1.310 ns      0.343 ns   0.677 ns
+clk_mem   3335    3.019 ns      2.655 ns      0.364 ns   1.294 ns
+clk_pix   2212    2.849 ns      2.548 ns      0.302 ns   1.189 ns
+clk_mesh  560     2.993 ns      2.692 ns      0.302 ns   1.256 ns
+clk_cfg   1558    1.652 ns      1.310 ns      0.341 ns   0.676 ns
 ========= ======= ============= ============= ========== =============
 
 The target insertion is 3.0 ns for the ratio clocks and 2.7 ns for
-clk_cfg. Route-06 meets it for clk_pix, clk_mesh (by 3 ps) and clk_cfg,
-and clk_mem is 10 ps over at the slow corner.
+clk_cfg. Route-07 meets it for clk_pix, clk_mesh (by 7 ps) and clk_cfg,
+and clk_mem is 19 ps over at the slow corner.
 
 3.3 Crossings
 -------------
@@ -169,9 +169,10 @@ resets                    clk_mem and clk_cfg synchronizers   block spec. 9.2
 
 The clk_cfg crossings and both reset inputs are bounded by
 ``set_max_delay 7.0`` with ``-ignore_clock_latency`` and carry no hold
-check. The clock report of route-06 found setup met on all crossings among
-the ratio clocks at both corners, and hold met except clk_pix to clk_mem
-at the fast corner (-0.005 ns, one SRAM address pin).
+check. The clock report of route-07 (so-07's parasitics) found setup and
+hold met on all crossings among the ratio clocks at both corners; the
+least hold margin is clk_pix to clk_mem at the fast corner (+0.027 ns, an
+SRAM address pin).
 
 4. Resets
 =========
@@ -249,14 +250,14 @@ request within 64 clk_mem cycles and one beat per cycle after that, and
 6.1 Chains
 ----------
 
-The block has full scan. In route-06, ``scan_en`` drives the scan select
-of 7,640 scan flops and the test enable of 1,173 ``sg13g2_slgcp_1`` clock
+The block has full scan. In route-07, whose chains are route-06's,
+``scan_en`` drives the scan select of 7,640 scan flops and the test enable of 1,173 ``sg13g2_slgcp_1`` clock
 gates. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They
 are stitched by location after placement, and the RTL ties ``scan_out`` low
 until then. Where a chain passes from one clock tree to another, an
 ``sg13g2_dllrq_1`` lockup latch, open while the launching clock is low,
 holds the bit for the next tree's edge. The table gives the 17 latches and
-the chains of route-06, each of 955 flops.
+the chains of route-07, each of 955 flops.
 
 ====== ======= ======== ==================================
 Chain  Flops   Latches  Trees in order
@@ -338,15 +339,15 @@ Power was computed on the final netlist with the activity of the
 testbench's sustained workload run (a 10 x 4 block frame with four seam
 blocks), in func mode at the typical corner (1.20 V, 25 C). The static drop
 was computed at that power with each net fed at its TopMetal1 pins as
-ideal sources. The table gives the results of sign-off run so-06 on
-route-06.
+ideal sources. The table gives the results of sign-off run so-07 on
+route-07.
 
 ===================== =========== ============ ==========
 Figure                Value       Limit        Run
 ===================== =========== ============ ==========
-Total power           32.6 mW                  so-06
-Static drop, VDD      0.30%       2.5%         so-06
-Static drop, VSS      0.20%       2.5%         so-06
+Total power           32.6 mW                  so-07
+Static drop, VDD      0.30%       2.5%         so-07
+Static drop, VSS      0.20%       2.5%         so-07
 ===================== =========== ============ ==========
 
 The drop of the chip's grid down to the TopMetal1 straps adds to these
@@ -475,27 +476,16 @@ unconstrained endpoint.
 10. Open items
 ==============
 
-The block is not signed off. The last run of the sign-off command, so-06
-on route-06, gave SIGNOFF FAIL: every check passed except routing, DRC,
-slack and electrical. Every item below is an entry of the pending list:
+The block is signed off: sign-off run so-07 on route-07 gave SIGNOFF
+PASS, with every check passed in both modes at every corner. One item
+stays open, in the pending list under the project's own key:
 
-- Routing and DRC find 48,042 minimum-area results on Metal2 to Metal4
-  and 7 width or spacing results on Metal2. The routing stage extracted
-  its own routed design for timing repair, and that extraction rewrote
-  every wire without the router's minimum-area patches.
-
-- Hold at the fast corner misses by 5 ps at the ``A_ADDR[1]`` pin of
-  ``cache.half[1].bank[1]``, from ``filter.pix_ix1[2]_reg`` (clk_pix to
-  clk_mem), on 1 of 15,419 endpoints. The routing stage's setup repair
-  buffered a driver on that path, and that stage times the slow corner
-  only. Setup is met at every corner in both modes.
-- One cache capture register output (``cache.half[1].bank[2].
-  bank_capture[18]_reg/Q``) drives 309 fF against its limit of 300 fF.
-- The project's clock report gives clk_mem an insertion of 3.010 ns at the
+- The project's clock report gives clk_mem an insertion of 3.019 ns at the
   slow corner against the 3.0 ns target. Skew and crossing skew are within
-  0.6 ns at both corners (at most 0.355 and 0.459 ns at slow).
+  0.6 ns at both corners (at most 0.364 and 0.459 ns at slow). The chip's
+  tree must allow for the insertion of the table in Section 3.2.
 
-The views in ``handoff/`` were written from route-06 with the flow's
+The views in ``handoff/`` were written from route-07 with the flow's
 parasitics, and sign-off's rebuilt check compares them with views built
 afresh from the final database. The throughput of one pixel per clk_pix cycle is guaranteed
 for frames at least two blocks wide. The 1 x 8 frame reached it in run

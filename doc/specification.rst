@@ -681,5 +681,5 @@ Two changes followed the freeze, each with its reason:
   arrival of its other registers, against a limit of 1.2 ns.
 
 Bench, coverage and mutants passed on the changed RTL in run fn-07, and
-gate-level simulation of the routed netlists passed in sign-off run so-06
-(route-06).
+gate-level simulation of the routed netlists passed in sign-off runs so-06
+(route-06) and so-07 (route-07).

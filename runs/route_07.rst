@@ -184,3 +184,60 @@ clock report misses, slow / fast            1 / 1                  1 / 0
 slew / capacitance pins over (flow)         0 / 1                  0 / 0
 minimum-area patches in the routed database 0 nets                 38,608 nets
 =========================================== ====================== ======================
+
+5. Sign-off run so-07
+=====================
+
+``make signoff SIGNOFF_FLAGS=--record`` at 12 threads, the views built
+first into ``build/warp/handoff`` (10:56 to 12:53, DRC 6,422 s):
+**SIGNOFF PASS**, 30 checks passed; frozen, levels, faults and record not
+applicable. The pending list held only the project's own clock-report
+row. A routing-only run before it (``--only routing``, its own
+``--out``) had already found nothing under the routing row. Excerpts are
+in ``route_07_excerpts.txt``.
+
+================================ ===================================================
+Check                            so-07
+================================ ===================================================
+setup, slow / typical / fast     +0.057 / +0.921 / +1.420 ns (func); worst at slow
+                                 ``filter.channel[2].top1[1]_reg`` to
+                                 ``blend.blend_sample1[27]_reg`` (clk_mem to clk_pix)
+hold, slow / typical / fast      +0.222 / +0.098 / +0.025 ns (func), +0.206 / +0.098 /
+                                 +0.025 ns (shift); worst at fast
+                                 ``fetch.calc_acc[12]_reg`` to ``fetch.box_addr[4]_reg``
+routing                          0 markers, 0 opens, 0 shorts
+drc                              0 results
+antenna                          0 nets over the rule
+electrical                       0 pins over; largest load 271.3 fF of 300 fF
+                                 (``vertex.state[1]_reg/Q``, slow), largest slew
+                                 0.584 of 0.595 ns (an SRAM data input, slow)
+clocks                           clock-pin slew 78.7 ps of 150 ps at typical; port
+                                 skew 0.217 ns (clk_mem), 0.221 ns (clk_cfg),
+                                 0.220 ns (clk_scan)
+power, typical, workload         32.62 mW (clock 17.86 mW)
+IR drop, static                  0.30% VDD, 0.20% VSS
+LVS, gatesim, equiv, rtl         passed
+size                             49,587 cells synthesized, 59,996 placed
+================================ ===================================================
+
+The project's own checks of ``make signoff``: scan shift simulation PASS
+(15,920 bits on 8 chains of 955 flops), four-state reset check PASS,
+divider proof and cover PASS, and the clock report with so-07's
+parasitics: 1 miss at slow (clk_mem insertion 3.019 ns against 3.0 ns,
+``fetch.calc_multiplicand[19]_reg``) and 0 at fast. The target therefore
+exits non-zero, as it should while that row is open.
+
+6. Open
+=======
+
+- clk_mem insertion 3.019 ns at slow against 3.0 ns (the project's clock
+  report; the sign-off command's own clock checks pass). Section 1 gives
+  the cause and Section 3 the probe; a tree with less insertion in every
+  domain is the fix, and it needs a new clock-tree stage and a new
+  routed pass.
+- The hold cell rule's ``sg13g2_buf_1`` step does not suit SRAM inputs,
+  whose hold requirement grows with a faster edge; the delay cell of the
+  next round closed those endpoints here.
+- The flow's electrical report counts fanout differently from sign-off
+  (16 against 6 at ``fanout10585/X``); sign-off's figure stands, and the
+  difference was not traced.
