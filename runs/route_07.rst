@@ -241,3 +241,8 @@ exits non-zero, as it should while that row is open.
 - The flow's electrical report counts fanout differently from sign-off
   (16 against 6 at ``fanout10585/X``); sign-off's figure stands, and the
   difference was not traced.
+- The GDS stream writes the time into its BGNLIB and BGNSTR records, so a
+  rebuild does not reproduce the committed checksum
+  (``handoff/warp.gds.sha256``); a second stream of route-07's DEF
+  differed in those 261 records only. Streaming without timestamps
+  changes the signed-off file, so it waits for the next routed pass.

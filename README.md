@@ -125,6 +125,15 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make handoff` | the three targets above; `HANDOFF_DB`, `HANDOFF_SPEF_DIR` and `HANDOFF_RUN` name the inputs |
 | `make signoff` | everything from synthesis to GDS, the final reports and the hand-off views (into `build/warp/handoff`), the full sign-off run, then the project's own checks (scan shift simulation, four-state reset check, divider proof, crossing and clock-tree report at both corners); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
+The GDS (76 MB) is not committed. `make final` streams it into
+`build/warp/6_final.gds`, and `make views` copies it into
+`build/warp/handoff/warp.gds` with its checksum, which is committed as
+`handoff/warp.gds.sha256` for route-07, the GDS of so-07. The stream
+writes the time into the library and structure headers, so a rebuild
+gives another checksum: a second stream of route-07's DEF differed from
+the signed-off file in its 1 BGNLIB and 260 BGNSTR timestamp records and
+in no other of its 8,102,523 records (a record-by-record comparison).
+
 Each flow stage writes its database to `build/warp` and is redone when the
 content of its inputs or its command changes. `NUM_THREADS` (default 12)
 pins the thread count and is part of every stage's command, so a different
