@@ -227,6 +227,17 @@ parasitics: 1 miss at slow (clk_mem insertion 3.019 ns against 3.0 ns,
 ``fetch.calc_multiplicand[19]_reg``) and 0 at fast. The target therefore
 exits non-zero, as it should while that row is open.
 
+Release run rel-1.0
+    ``make signoff SIGNOFF_FLAGS=--release`` on the same build (13:08 to
+    13:37; the command refuses ``--record`` together with ``--release``):
+    **SIGNOFF PASS** with the release bars, 31 checks passed (record
+    included: every figure of so-07 found again within its tolerance),
+    frozen, levels and faults not applicable. Its DRC ran the kit's 590
+    main rules in 1,349 s with 0 results and, as the command does for a
+    release of over 10,000 cells, not the extra rules, which so-07 ran
+    with 0 results. The project's own checks gave so-07's results again,
+    the clock report included (1 miss at slow).
+
 6. Open
 =======
 

@@ -298,7 +298,7 @@ Area is the placed standard-cell area.
      - 0
      - 0
      - 889,642
-     - route-06's trees and global route; extraction in a process of its own (patches kept), fast-corner hold and capacitance in the routing stage's repair; full sign-off so-07: SIGNOFF PASS, the project's clock report 1 miss (clk_mem insertion 3.019 ns)
+     - route-06's trees and global route; extraction in a process of its own (patches kept), fast-corner hold and capacitance in the routing stage's repair; full sign-off so-07: SIGNOFF PASS, the project's clock report 1 miss (clk_mem insertion 3.019 ns); release run rel-1.0: SIGNOFF PASS with the release bars
 
 The WNS and TNS figures are clk_mem's. clk_mesh and clk_cfg met in every
 run, and clk_pix in every run but route-05 (-0.579 ns). The records below give the causes and fixes.

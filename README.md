@@ -20,8 +20,11 @@ east, register, clock and scan pins west.
 The design is **signed off**: the full run of the `signoff` command on
 route-07 (so-07, `make signoff SIGNOFF_FLAGS=--record`, flow from commit
 a176371) gave SIGNOFF PASS, with all 30 checks passed in both modes at
-every corner (frozen, levels, faults and record not applicable). Release
-1.0 (`--release`) is a run of its own after this one.
+every corner (frozen, levels, faults and record not applicable). The
+release run rel-1.0 (`make signoff SIGNOFF_FLAGS=--release`, same flow
+and layout) gave SIGNOFF PASS with the release bars, 31 checks passed,
+and found so-07's recorded figures again: this is **release 1.0**
+(`CHANGELOG.md`, tag `v1.0`).
 
 One target of the requirements is still missed, in the project's own
 clock report and so in `signoff/pending` under its own key: clk_mem's
@@ -123,7 +126,7 @@ The test command is `.ci/run`, which runs `make ci`:
 | `make check-liberty` | the Liberty models against flat timing on 36 port arcs a corner |
 | `make handoff-clock-report` | crossing and clock-tree report at both corners into `handoff/clock_report.txt` |
 | `make handoff` | the three targets above; `HANDOFF_DB`, `HANDOFF_SPEF_DIR` and `HANDOFF_RUN` name the inputs |
-| `make signoff` | everything from synthesis to GDS, the final reports and the hand-off views (into `build/warp/handoff`), the full sign-off run, then the project's own checks (scan shift simulation, four-state reset check, divider proof, crossing and clock-tree report at both corners); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything from synthesis to GDS, the final reports and the hand-off views (into `build/warp/handoff`), the full sign-off run, then the project's own checks (scan shift simulation, four-state reset check, divider proof, crossing and clock-tree report at both corners); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` makes the release run; the target exits non-zero while the clock report has a miss (route-07: clk_mem insertion) |
 
 The GDS (76 MB) is not committed. `make final` streams it into
 `build/warp/6_final.gds`, and `make views` copies it into
