@@ -22,7 +22,7 @@ COMMON   := flow/settings.tcl flow/common.tcl flow/rc.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 
 .PHONY: all synth floorplan macros scan pdn place chains cts shift-tree repair-slow \
-        repair-fast repair-shift grt grt-fast route fill final reports scan-sim \
+        repair-fast repair-shift grt grt-fast clock-ports route fill final reports scan-sim \
         check-floorplan clean model formal xcheck function early \
         clock-report clock-breakdown clock-slew signoff ci
 
@@ -108,8 +108,12 @@ grt: repair-shift
 grt-fast: grt
 	$(call stage,5_1_2_grt_fast,$(BUILD)/5_1_2_grt_fast.odb,flow/grt_fast.tcl flow/global_route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_grt.odb,$(OPENROAD_RUN) flow/grt_fast.tcl)
 
-route: grt-fast
-	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,WARP_OPENROAD=$(OPENROAD) $(OPENROAD_RUN) flow/route.tcl)
+# One strong buffer at each clock pin, on the global-routed database
+clock-ports: grt-fast
+	$(call stage,5_1_3_clock_ports,$(BUILD)/5_1_3_clock_ports.odb,flow/clock_ports.tcl flow/global_route.tcl $(COMMON) $(SDC) $(BUILD)/5_1_2_grt_fast.odb,$(OPENROAD_RUN) flow/clock_ports.tcl)
+
+route: clock-ports
+	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC) $(BUILD)/5_1_3_clock_ports.odb,WARP_OPENROAD=$(OPENROAD) $(OPENROAD_RUN) flow/route.tcl)
 
 fill: route
 	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,$(OPENROAD_RUN) flow/fill.tcl)

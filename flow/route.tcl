@@ -19,7 +19,7 @@
 source flow/common.tcl
 source flow/reroute.tcl
 
-read_db $build_dir/5_1_2_grt_fast.odb
+read_db $build_dir/5_1_3_clock_ports.odb
 define_corners slow
 read_liberty -corner slow $cell_lib(slow)
 foreach lib $macro_libs(slow) { read_liberty -corner slow $lib }
@@ -32,7 +32,7 @@ set_dont_use $dont_use_cells
 set block   [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
-if {![grt::have_routes]} { utl::error FLW 140 "5_1_2_grt_fast.odb holds no global routes" }
+if {![grt::have_routes]} { utl::error FLW 140 "5_1_3_clock_ports.odb holds no global routes" }
 set stage_start [clock seconds]
 proc elapsed {} { return "[expr {([clock seconds] - $::stage_start) / 60}] min" }
 
@@ -334,9 +334,9 @@ proc buffer_weak_drivers {tag} {
 # corner 5 ps short there. Each endpoint that the extraction process lists
 # under hold_fix_margin gets a cell in front of its pin, placed at the pin:
 # sg13g2_buf_1 where up to 30 ps are missing, sg13g2_dlygate4sd1_1 where
-# more are, each only where the endpoint's slow-corner setup slack leaves
-# room for the cell's slow delay (hold_setup_room). The next extraction
-# judges the result.
+# more are or the pin is a macro's, each only where the endpoint's
+# slow-corner setup slack leaves room for the cell's slow delay
+# (hold_setup_room). The next extraction judges the result.
 set hold_setup_room [dict create sg13g2_buf_1 0.25 sg13g2_dlygate4sd1_1 0.60]
 set hold_skipped {}
 proc buffer_hold_ends {tag} {
@@ -356,6 +356,12 @@ proc buffer_hold_ends {tag} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { utl::error FLW 167 "$inst_name/$pin_name has no net" }
         set cell [expr {$hold_fix_margin - $slack <= 0.03 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+        # An SRAM pin's hold requirement grows as its input edge gets
+        # faster: in route-07 an sg13g2_buf_1 at A_ADDR[1] of
+        # cache.half[1].bank[1] raised it from 0.263 to 0.319 ns and the
+        # slack went from -0.009 to -0.025 ns. Macro pins take the delay
+        # cell, whose slow output edge does not raise it.
+        if {[[$inst getMaster] isBlock]} { set cell sg13g2_dlygate4sd1_1 }
         set setup [get_property [get_pins $inst_name/$pin_name] slack_max]
         if {![string is double -strict $setup]} { set setup 1e9 }
         if {$setup < [dict get $hold_setup_room $cell]} {

@@ -69,7 +69,12 @@ def main():
         print("ERROR: no via cells, the LEFs were not read")
         errors += 1
 
-    merged.write(args.out)
+    # Without timestamps a rebuild from the same DEF gives the same bytes
+    # (the library and every structure record otherwise carry the time of
+    # writing)
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"wrote {args.out}")
     sys.exit(1 if errors else 0)
 
