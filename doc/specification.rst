@@ -620,9 +620,15 @@ row holds the clk_mem mux, both divider flops (``sg13g2_sdfrbpq_2``) and
 the clk_pix and clk_mesh muxes. Each divided mux drives an
 ``sg13g2_buf_16`` beside it, from which its tree hangs. The clk_mem tree
 hangs from an ``sg13g2_buf_8`` behind ``sg13g2_buf_4`` delay cells that
-match it to the divided roots. The clk_mem port reaches the root mux on an
-unbuffered route from the west edge. clk_cfg has a tree of its own from its
-mux near the west edge.
+match it to the divided roots. The clk_mem pin drives one
+``sg13g2_buf_16`` beside it, and that buffer drives the route from the west
+edge to the root mux; the clk_scan pin likewise drives one
+``sg13g2_buf_16``, which reaches the clk_mem mux and the shift-tree buffers
+of the other three muxes (Section 9). Without the clk_mem buffer (route-07)
+the pin carried 163 fF of route and the root mux saw a 0.28 ns slew at
+slow; without a strong clk_scan buffer the shift-mode clock reached the
+muxes with a 1.27 ns slew. clk_cfg has a tree of its own from its mux near
+the west edge, and its pin drives the mux directly (84 fF).
 
 Synthesis gives one clock gate per enable, so before the tree is built
 every gate with more than 8 registers is cloned, one clone to each group of
@@ -650,7 +656,8 @@ place of the divider.
 ================================ ================================= ======== =========
 Segment                          Cells                             Budget   route-05
 ================================ ================================= ======== =========
-port to root mux output          driving cell, ``sg13g2_mux2_2``   0.55 ns  0.51 ns
+port to root mux output          driving cell, pin buffer,         0.55 ns  0.51 ns
+                                 ``sg13g2_mux2_2``
 divider to divided root buffer   flop, mux, ``sg13g2_buf_16``      0.95 ns  0.89 ns
 trunk and leaf levels            four to five ``sg13g2_buf_16``    0.95 ns  0.91 ns
 clock gate and gate net          ``sg13g2_slgcp_1``, 1 to 2 levels 0.45 ns  0.52 ns
