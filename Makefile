@@ -119,8 +119,8 @@ route: clock-ports
 eco: route
 	$(call stage,5_2_2_eco,$(BUILD)/5_2_2_eco.odb,flow/eco.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,WARP_OPENROAD=$(OPENROAD) $(OPENROAD_RUN) flow/eco.tcl)
 
-fill: eco
-	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_2_eco.odb,$(OPENROAD_RUN) flow/fill.tcl)
+fill: route
+	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,$(OPENROAD_RUN) flow/fill.tcl)
 
 # Database, DEF, netlist and picture, then the GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

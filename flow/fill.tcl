@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_2_eco
+load_stage 5_2_route
 
 # The detailed router meets the minimum-area rules with patch rectangles in
 # the wires. route-06 lost all of them to an extraction of the routed
