@@ -22,7 +22,7 @@ COMMON   := flow/settings.tcl flow/common.tcl flow/rc.tcl
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
 
 .PHONY: all synth floorplan macros scan pdn place chains cts shift-tree repair-slow \
-        repair-fast repair-shift grt grt-fast clock-ports route eco fill final reports scan-sim \
+        repair-fast repair-shift grt grt-fast clock-ports route fill final reports scan-sim \
         check-floorplan clean model formal xcheck function early \
         clock-report clock-breakdown clock-slew signoff ci
 
@@ -114,10 +114,6 @@ clock-ports: grt-fast
 
 route: clock-ports
 	$(call stage,5_2_route,$(BUILD)/5_2_route.odb,flow/route.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC) $(BUILD)/5_1_3_clock_ports.odb,WARP_OPENROAD=$(OPENROAD) $(OPENROAD_RUN) flow/route.tcl)
-
-# Slew and hold ECO on the routed database
-eco: route
-	$(call stage,5_2_2_eco,$(BUILD)/5_2_2_eco.odb,flow/eco.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,WARP_OPENROAD=$(OPENROAD) $(OPENROAD_RUN) flow/eco.tcl)
 
 fill: route
 	$(call stage,5_3_fill,$(BUILD)/5_3_fill.odb,flow/fill.tcl $(COMMON) $(SDC) $(BUILD)/5_2_route.odb,$(OPENROAD_RUN) flow/fill.tcl)

@@ -329,6 +329,52 @@ proc buffer_weak_drivers {tag} {
     return $count
 }
 
+# Load pins over their own slew limit. The weak-driver rule judges a
+# driver by its own slew, so a pin with a lower limit than the driver's
+# can stay over: in route-08, cache.half[1].bank[1].macro.macro/A_ADDR[5]
+# read 0.6046 ns against the macro's 0.5952 ns (so-08b) behind an
+# sg13g2_o21ai_1 with 0.453 ns at its output. Each input pin that the
+# checker lists, whose driver is within the pin's limit, gets an
+# sg13g2_buf_4 in front of it at the pin; a driver over the limit is left
+# to the weak-driver rule. Not yet run in a routed pass.
+proc buffer_slew_pins {tag} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> pin_name limit slew slack]} {
+            if {[regexp {VIOLATED} $line]} { utl::error FLW 178 "unparsed slew report line: $line" }
+            continue
+        }
+        set pin [get_pins $pin_name]
+        if {[get_property $pin direction] ne "input"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set driver_slew 0.0
+        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} { set driver_slew [get_property $other slew_max] }
+        }
+        if {$driver_slew > $limit} continue
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        set name [new_cell_name slew_$tag]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [$inst getLocation] x y }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        incr count
+    }
+    return $count
+}
+
 # Fast-corner hold. route-06's setup repair here sped up a path into an
 # SRAM address pin (buffer eco_1_31) and so-06 found hold at the fast
 # corner 5 ps short there. Each endpoint that the extraction process lists
@@ -405,6 +451,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     set buffers [buffer_weak_drivers $round]
     utl::info FLW 153 "round $round: $buffers weak drivers buffered"
+    set pins [buffer_slew_pins $round]
+    utl::info FLW 169 "round $round: $pins load pins over their slew limit buffered at the pin"
     if {$worst < $eco_setup_margin} {
         repair_timing -setup -skip_buffer_removal -setup_margin $eco_setup_margin \
             -repair_tns $tns_end_percent
