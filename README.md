@@ -95,6 +95,19 @@ clk_mem crossing skew to 0.591 ns against 0.6 ns (an estimate,
 domain, which needs a new clock-tree stage and routed pass. No limit in
 the locked file misstates the requirements.
 
+A later pass, route-08 (`runs/route_08.rst`), is not signed off and is
+not in the main flow; its flow stands on the branch `route-08`. It put an
+`sg13g2_buf_16` at the clk_mem and clk_scan pins, which brought clk_mem's
+insertion to 2.859 ns and left the clock report with 0 misses at both
+corners (sign-off's parasitics from the partial run so-08b), but its
+routed layout has one SRAM address input 9 ps over its 0.595 ns slew
+limit (so-08b electrical), which the routing stage's weak-driver rule
+does not catch. An ECO stage meant to mend it, run as a detailed route in
+a new OpenROAD session, left 57 clock nets open (so-08, stopped before
+its end). The next pass takes the clock-pin buffers and a weak-driver
+rule for load pins over their own limit into the routing session. The
+release stays route-07.
+
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, which judges
