@@ -20,8 +20,11 @@ clock-pin buffers met the insertion target with room, but the routed
 design kept one SRAM input 9 ps over its slew limit, and the ECO stage
 written to mend it broke 57 clock nets (Section 5). The signed-off design
 stays route-07 (so-07, release 1.0). The pass's flow, from the clock-port
-stage on, stands on the branch ``route-08`` of this repository, with the
-ECO stage taken out of the chain again; ``make`` on the main branch builds
+stage on, stands on the branch ``route-08`` of this repository; there the
+ECO stage is removed again and the routing stage carries a rule for load
+pins over their own slew limit (Section 6), whose report parse finds the
+one pin on route-08's routed database with so-08b's SPEF but whose edit
+has not yet run in a routed pass. ``make`` on the main branch builds
 route-07.
 
 1. Causes
