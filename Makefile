@@ -219,7 +219,7 @@ clock-slew:
 # Full sign-off from the built layout, then the project's own checks.
 # Every step runs, and any failure fails the target. The hand-off views are
 # built first, without touching the committed ones, for the rebuilt check.
-RELEASE_RUN ?= route-08
+RELEASE_RUN ?= route-09
 signoff: final reports
 	@status=0; \
 	$(MAKE) --no-print-directory views HANDOFF_COPY=0 HANDOFF_RUN=$(RELEASE_RUN) || status=1; \
