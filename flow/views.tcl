@@ -450,6 +450,46 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
     incr changes [regsub $pattern $model $group model]
 }
 if {$changes != 3} { utl::error FLW 65 "supply pins of $raw not as expected" }
+
+# write_timing_model gives the timing groups of a pin in an order that
+# changes from one session to the next (route-09: rst_mem_n's clk_mem and
+# clk_cfg checks swapped between two runs on the same database, so
+# sign-off's rebuilt check failed). Each run of consecutive timing groups
+# is sorted by related pin, timing type and text.
+proc sort_timing_groups {model} {
+    set out {}
+    set run {}
+    set group {}
+    set indent ""
+    foreach line [split $model \n] {
+        if {$group ne ""} {
+            lappend group $line
+            if {$line eq "$indent\}"} {
+                set text [join $group \n]
+                if {![regexp {related_pin\s*:\s*"([^"]*)"} $text -> related]} { set related "" }
+                if {![regexp {timing_type\s*:\s*([A-Za-z_]+)} $text -> type]} { set type "" }
+                lappend run [list $related $type $text]
+                set group {}
+            }
+            continue
+        }
+        if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+            set group [list $line]
+            continue
+        }
+        foreach item [lsort -index 0 [lsort -index 1 [lsort -index 2 $run]]] { lappend out [lindex $item 2] }
+        set run {}
+        lappend out $line
+    }
+    if {$group ne ""} { utl::error FLW 66 "unterminated timing group in the timing model" }
+    foreach item [lsort -index 0 [lsort -index 1 [lsort -index 2 $run]]] { lappend out [lindex $item 2] }
+    return [join $out \n]
+}
+set sorted [sort_timing_groups $model]
+if {[string length $sorted] != [string length $model]} {
+    utl::error FLW 67 "sorting the timing groups changed the length of the model"
+}
+set model $sorted
 set stream [open $out/$library.lib w]
 puts $stream "/*"
 puts $stream " * $library.lib: timing model of the warp block, func mode"
