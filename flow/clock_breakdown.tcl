@@ -34,6 +34,22 @@ proc arrival {pin} {
     return $value
 }
 
+# Inputs whose arc to the cell's output the mode's constants switch off. At
+# a clock mux the unselected clock's input still carries a data arrival
+# (route-09: clk_scan's sg13g2_buf_16 reached the clk_mem mux's A1, and the
+# scan delay chain the clk_mesh mux's A1, later than the selected clock),
+# so the trace skips them.
+sta::redirect_string_begin
+report_disabled_edges
+set disabled_text [sta::redirect_string_end]
+set disabled_inputs [dict create]
+foreach line [split $disabled_text \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+constant\M} $line -> inst from to]} {
+        dict set disabled_inputs $inst/$from 1
+    }
+}
+puts "inputs switched off by the mode's constants: [dict size $disabled_inputs]"
+
 # Driver of the net on a pin, and the input of that cell on the clock path
 proc driver_of {pin} {
     set net [get_nets -quiet -of_objects $pin]
@@ -50,6 +66,7 @@ proc clock_input_of {output} {
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock_pin] == 1} { return $clock_pin }
     foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[dict exists $::disabled_inputs [get_full_name $input]]} continue
         set time [arrival $input]
         if {$time eq "" || $time > $out_time} continue
         if {$time > $best_time} { set best $input; set best_time $time }
