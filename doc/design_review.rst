@@ -140,5 +140,7 @@ sign-off parasitics route-03 and route-04 missed it (3.5 to 3.7 ns), set
 by the clock gates' own subtrees and the tree builder's balancing buffers.
 Route-05's tree (specification 11.4) meets it with the flow's extraction
 at 2.956 / 2.798 / 2.993 ns, clk_mesh by only 7 ps (``runs/route_05.rst``),
-so the margin is the risk now. The SRAMs' input hold requirement at the
+so the margin is the risk now. Route-07 missed clk_mem by 19 ps; with a
+buffer at the clk_mem pin, route-09 meets every insertion target with at
+least 111 ps of room with so-09's parasitics (``runs/route_09.rst``). The SRAMs' input hold requirement at the
 slow corner is 0.85 to 1.4 ns, so hold is repaired at the slow corner too.

@@ -129,21 +129,25 @@ covered. Port budgets count from the mean clock arrival at the block's
 registers, so the chip's registers at the fill, output and register ports
 must be clocked at the same time as the block's. The table gives the
 block's insertion delay from each clock pin, measured by the clock report
-of route-07 with the parasitics of sign-off run so-07.
+of route-09 with the parasitics of sign-off run so-09. The clk_mem and
+clk_scan pins each drive one ``sg13g2_buf_16`` beside the pin, so they
+present 20.9 and 20.1 fF at slow (Liberty models); clk_cfg drives its
+clock mux directly, 82.4 fF.
 
 ========= ======= ============= ============= ========== =============
 Clock     Sinks   Latest, slow  Earliest,     Skew,      Latest, fast
                                 slow          slow
 ========= ======= ============= ============= ========== =============
-clk_mem   3335    3.019 ns      2.655 ns      0.364 ns   1.294 ns
-clk_pix   2212    2.849 ns      2.548 ns      0.302 ns   1.189 ns
-clk_mesh  560     2.993 ns      2.692 ns      0.302 ns   1.256 ns
-clk_cfg   1558    1.652 ns      1.310 ns      0.341 ns   0.676 ns
+clk_mem   3335    2.866 ns      2.511 ns      0.355 ns   1.263 ns
+clk_pix   2212    2.721 ns      2.425 ns      0.296 ns   1.168 ns
+clk_mesh  560     2.889 ns      2.569 ns      0.320 ns   1.247 ns
+clk_cfg   1558    1.641 ns      1.305 ns      0.335 ns   0.682 ns
 ========= ======= ============= ============= ========== =============
 
 The target insertion is 3.0 ns for the ratio clocks and 2.7 ns for
-clk_cfg. Route-07 meets it for clk_pix, clk_mesh (by 7 ps) and clk_cfg,
-and clk_mem is 19 ps over at the slow corner.
+clk_cfg. Route-09 meets it for every clock, with at least 111 ps of room
+(clk_mesh) at the slow corner; route-07 (release 1.0) had clk_mem 19 ps
+over.
 
 3.3 Crossings
 -------------
@@ -169,9 +173,9 @@ resets                    clk_mem and clk_cfg synchronizers   block spec. 9.2
 
 The clk_cfg crossings and both reset inputs are bounded by
 ``set_max_delay 7.0`` with ``-ignore_clock_latency`` and carry no hold
-check. The clock report of route-07 (so-07's parasitics) found setup and
+check. The clock report of route-09 (so-09's parasitics) found setup and
 hold met on all crossings among the ratio clocks at both corners; the
-least hold margin is clk_pix to clk_mem at the fast corner (+0.027 ns, an
+least hold margin is clk_pix to clk_mem at the fast corner (+0.024 ns, an
 SRAM address pin).
 
 4. Resets
@@ -250,14 +254,14 @@ request within 64 clk_mem cycles and one beat per cycle after that, and
 6.1 Chains
 ----------
 
-The block has full scan. In route-07, whose chains are route-06's,
+The block has full scan. In route-09, whose chains are route-06's,
 ``scan_en`` drives the scan select of 7,640 scan flops and the test enable of 1,173 ``sg13g2_slgcp_1`` clock
 gates. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. They
 are stitched by location after placement, and the RTL ties ``scan_out`` low
 until then. Where a chain passes from one clock tree to another, an
 ``sg13g2_dllrq_1`` lockup latch, open while the launching clock is low,
 holds the bit for the next tree's edge. The table gives the 17 latches and
-the chains of route-07, each of 955 flops.
+the chains of route-09, each of 955 flops.
 
 ====== ======= ======== ==================================
 Chain  Flops   Latches  Trees in order
@@ -272,8 +276,8 @@ Chain  Flops   Latches  Trees in order
 7      955     1        clk_mem, clk_pix
 ====== ======= ======== ==================================
 
-The scan shift simulation of route-04 passed 15,877 bits on the eight
-chains.
+The scan shift simulation of route-09 passed 15,920 bits on the eight
+chains (``make signoff`` after so-09).
 
 6.2 Test control
 ----------------
@@ -339,15 +343,15 @@ Power was computed on the final netlist with the activity of the
 testbench's sustained workload run (a 10 x 4 block frame with four seam
 blocks), in func mode at the typical corner (1.20 V, 25 C). The static drop
 was computed at that power with each net fed at its TopMetal1 pins as
-ideal sources. The table gives the results of sign-off run so-07 on
-route-07.
+ideal sources. The table gives the results of sign-off run so-09 on
+route-09.
 
 ===================== =========== ============ ==========
 Figure                Value       Limit        Run
 ===================== =========== ============ ==========
-Total power           32.6 mW                  so-07
-Static drop, VDD      0.30%       2.5%         so-07
-Static drop, VSS      0.20%       2.5%         so-07
+Total power           32.6 mW                  so-09
+Static drop, VDD      0.30%       2.5%         so-09
+Static drop, VSS      0.20%       2.5%         so-09
 ===================== =========== ============ ==========
 
 The drop of the chip's grid down to the TopMetal1 straps adds to these
@@ -358,10 +362,11 @@ is not included.
 9. Views
 ========
 
-The views are written from the final database and the parasitics of its
-sign-off run by ``make views``. The database is named by ``HANDOFF_DB`` and
+The views are written from the final database and its extracted
+parasitics by ``make views``. The database is named by ``HANDOFF_DB`` and
 the parasitics folder by ``HANDOFF_SPEF_DIR``, which default to the flow's
-final database and the full sign-off run's parasitics. The files are
+final database and the flow's extraction of ``make reports``, which uses
+sign-off's method; a sign-off run's parasitics folder serves as well. The files are
 written to ``HANDOFF_OUT`` (``build/warp/handoff``), and the abstract and
 both timing models are also copied to ``handoff/`` in the repository.
 ``make handoff`` runs ``views``, ``check-liberty`` and
@@ -443,6 +448,10 @@ the chip applies its own to the block's arcs. Input checks are single
 values at an ideal input transition. Each output has one clock-to-output
 table over load, which is used for setup and hold alike. The supplies are
 ``pg_pin`` groups with a voltage map.
+The timing groups of each pin are sorted by related pin, timing type and
+text after ``write_timing_model``, whose own order changed between two
+sessions on route-09's database; two builds then gave identical models at
+both corners (``runs/route_09.rst``).
 
 9.3 Liberty check
 -----------------
@@ -468,7 +477,8 @@ shift mode are not checked, and no typical-corner model is written.
 ----------------
 
 ``make handoff-clock-report`` runs the crossing and clock-tree report at
-the slow and fast corners with the sign-off parasitics and writes
+the slow and fast corners with the parasitics of ``HANDOFF_SPEF_DIR`` and
+writes
 ``handoff/clock_report.txt``. It fails on any miss of the insertion and
 skew limits, any setup or hold miss between the ratio clocks, and any
 unconstrained endpoint.
@@ -476,16 +486,12 @@ unconstrained endpoint.
 10. Open items
 ==============
 
-The block is signed off: sign-off run so-07 on route-07 gave SIGNOFF
-PASS, with every check passed in both modes at every corner. One item
-stays open, in the pending list under the project's own key:
+The block is signed off: sign-off run so-09 on route-09 gave SIGNOFF
+PASS, with every check passed in both modes at every corner, and the
+project's clock report has no miss at either corner. The pending list is
+empty.
 
-- The project's clock report gives clk_mem an insertion of 3.019 ns at the
-  slow corner against the 3.0 ns target. Skew and crossing skew are within
-  0.6 ns at both corners (at most 0.364 and 0.459 ns at slow). The chip's
-  tree must allow for the insertion of the table in Section 3.2.
-
-The views in ``handoff/`` were written from route-07 with the flow's
+The views in ``handoff/`` were written from route-09 with the flow's
 parasitics, and sign-off's rebuilt check compares them with views built
 afresh from the final database. The throughput of one pixel per clk_pix cycle is guaranteed
 for frames at least two blocks wide. The 1 x 8 frame reached it in run
@@ -493,7 +499,7 @@ fn-07, with a seam fill of 505 cycles against the 478-cycle budget.
 
 Some conditions were not checked. Capture in scan mode (``scan_mode`` at 1
 with ``scan_en`` at 0) is not one of the two timed modes, and the scan
-shift simulation covers shifting only. so-04 compared the netlists for
+shift simulation covers shifting only. so-09 compared the netlists for
 equivalence with ``scan_en`` at 0 only, checked no metal density, and
-treated the SRAM macros as black boxes in DRC and LVS. The IR drop is
-static only.
+treated the SRAM macros as black boxes in DRC and LVS, as every sign-off
+run since so-04 did. The IR drop is static only.

@@ -689,4 +689,4 @@ Two changes followed the freeze, each with its reason:
 
 Bench, coverage and mutants passed on the changed RTL in run fn-07, and
 gate-level simulation of the routed netlists passed in sign-off runs so-06
-(route-06) and so-07 (route-07).
+(route-06), so-07 (route-07) and so-09 (route-09).

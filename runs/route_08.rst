@@ -27,6 +27,9 @@ one pin on route-08's routed database with so-08b's SPEF but whose edit
 has not yet run in a routed pass. ``make`` on the main branch builds
 route-07.
 
+Later: route-09 (``route_09.rst``) ran that flow with the load-pin rule,
+was signed off (so-09), and its flow is the main flow since.
+
 1. Causes
 =========
 

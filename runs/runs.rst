@@ -309,6 +309,16 @@ Area is the placed standard-cell area.
      - 0
      - 889,642
      - route-07's placement, trees and global route; sg13g2_buf_16 at the clk_mem and clk_scan pins: clk_mem insertion 2.859 ns, clock report 0 misses at both corners (so-08b parasitics); so-08b (routing, slack, clocks, electrical and six more): SIGNOFF FAIL on 1 SRAM input 9 ps over its slew limit; an ECO stage in a new session broke 57 clock nets (so-08, stopped); not signed off, flow on the branch route-08
+   * - route-09
+     - detailed route
+     - per-bank crossbar selects
+     - +0.059
+     - 0.000
+     - +0.024 fast, +0.026 shift
+     - 0
+     - 0
+     - 889,642
+     - route-08's flow to global route and clock-pin stage; a buffer at each load pin over its own slew limit inside the routing session (1 SRAM address pin); Liberty timing groups sorted (so-09a stopped on the rebuilt check); full sign-off so-09: SIGNOFF PASS, the project's clock report 0 misses at both corners (clk_mem insertion 2.866 ns); release run rel-1.1: SIGNOFF PASS with the release bars
 
 The WNS and TNS figures are clk_mem's. clk_mesh and clk_cfg met in every
 run, and clk_pix in every run but route-05 (-0.579 ns). The records below give the causes and fixes.
@@ -326,3 +336,4 @@ run, and clk_pix in every run but route-05 (-0.579 ns). The records below give t
 - ``route_06.rst``: route-06, the fifth pass, with repair inside the routing session, and sign-off run so-06.
 - ``route_07.rst``: route-07, the sixth pass, with extraction in a process of its own, and sign-off run so-07.
 - ``route_08.rst``: route-08, the seventh pass, with the clock-pin buffers, the ECO trial and sign-off runs so-08 and so-08b; not signed off.
+- ``route_09.rst``: route-09, the eighth pass, with the load-pin slew rule, and sign-off runs so-09a (stopped) and so-09; signed off, release 1.1.

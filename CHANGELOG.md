@@ -1,5 +1,48 @@
 # Changelog
 
+## 1.1 (2026-12-25)
+
+Second release of the warp block, from route-09. Every timing, clock and
+layout target of the requirements is met, the project's clock report
+included.
+
+- Sign-off: `make signoff SIGNOFF_FLAGS=--release` (run rel-1.1) gave
+  SIGNOFF PASS with the release bars, 31 checks passed in both
+  modes (func, shift) at the slow, typical and fast corners; its record
+  check found every figure of so-09 in `runs/signoff.csv` again within
+  tolerance. Its DRC ran the kit's 590 main rules with 0 results and not
+  the extra rules (the command leaves them out of a release of over
+  10,000 cells); so-09 ran 862 rules, the extra rules among them, with 0
+  results. The recorded run so-09 (`make signoff SIGNOFF_FLAGS=--record`)
+  gave SIGNOFF PASS with 30 checks passed, flow from commit 6ad930c.
+- Clock insertion: an `sg13g2_buf_16` beside the clk_mem pin takes the
+  route to the root clock mux off the pin. clk_mem's insertion at the
+  slow corner is now 2.866 ns against 3.0 ns with so-09's parasitics
+  (release 1.0: 3.019 ns), and the clock report has 0 misses at both
+  corners. The clk_mem pin's capacitance in the Liberty models fell from
+  162.5 to 20.9 fF (slow).
+- Scan clock: clk_scan's port buffer is an `sg13g2_buf_16` (was
+  `sg13g2_buf_1`); the shift-mode clock reaches the clock muxes with a
+  0.117 ns slew at global route instead of 1.093 ns, and the pin's
+  capacitance is 20.1 fF (was 6.4 fF).
+- Routing stage: a load pin over its own slew limit gets a buffer at the
+  pin (an SRAM address pin in route-08 and route-09); hold cells at SRAM
+  pins are delay cells.
+- Reproducible views: the GDS is streamed without timestamps (a second
+  stream of route-09's DEF gave the same checksum), and the timing groups
+  of the Liberty models are sorted, so that two builds give identical
+  models.
+- Hand-off in `handoff/`: LEF abstract, Liberty models at slow and fast,
+  the clock report and the GDS checksum, all of route-09.
+- Open: nothing in `signoff/pending`.
+- Known weaknesses: the clock-pin buffers are put in after global route,
+  not in the clock-tree stage (`runs/route_08.rst`, Section 6); why a
+  detailed route in a new OpenROAD session left 57 clock nets open in
+  route-08 was not traced, and the flow has no such step; the flow's
+  electrical report counts antenna diodes as fanout, which sign-off does
+  not; the conditions that were not checked are listed in
+  `doc/integration.rst`, Section 10.
+
 ## 1.0 (2026-12-25)
 
 First release of the warp block, from route-07.
