@@ -275,10 +275,11 @@ set root_box [$root_mux getBBox]
 set x [$root_box xMax]
 set y [$root_box yMin]
 set cluster {clocks.pix_divider_reg clocks.mesh_divider_reg clocks.u_pix_mux.u_cell clocks.u_mesh_mux.u_cell}
+# They are FIRM since the root legalization: free them before moving them
 foreach name $cluster {
     set inst [instance $name]
-    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
     set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
 
@@ -296,8 +297,8 @@ foreach name {clocks.pix_divider_reg clocks.mesh_divider_reg} {
     }
     foreach gate [lsort -unique $gates] {
         if {[$gate getName] in $cluster || [$gate getName] eq [$root_mux getName]} continue
-        $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+        $gate setLocation $x $y
         set x [expr {$x + [[$gate getMaster] getWidth]}]
     }
 }
