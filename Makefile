@@ -169,11 +169,18 @@ model:
 	python3 -m unittest model/test_model.py
 	python3 model/check_interp.py
 
-# Divider phase and reset release proof (R2)
+# Divider phase and reset release proof (R2), and the proof that sign-off's
+# surviving mutant 97 is equivalent, with a copy that must fail
 formal:
 	mkdir -p build/formal
 	cd formal && sby -f -d $(CURDIR)/build/formal/clocks_prove clocks.sby prove
 	cd formal && sby -f -d $(CURDIR)/build/formal/clocks_cover clocks.sby cover
+	python3 formal/fetch_mutant.py build/formal/fetch_97 200 \
+	    "calc_done   <= 1'b0;" "calc_done   <= 1'b0; calc_origin <= 1'b1;" calc_origin
+	python3 formal/fetch_mutant.py build/formal/fetch_bad 203 \
+	    "calc_origin <= calc_load;" "calc_origin <= 1'b1;" calc_origin \
+	    | tee build/formal/fetch_bad.txt || true
+	grep -q "NOT PROVEN (sby status 2" build/formal/fetch_bad.txt
 
 # Four-state reset check in Icarus
 xcheck:
