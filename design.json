@@ -21,7 +21,7 @@
   "clocks": [
     {"port": "clk_mem", "period_ns": 7.326, "target_ns": 7.326},
     {"port": "clk_cfg", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_mem_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
@@ -37,7 +37,7 @@
       "+test=regs +case=small",
       "+test=reset_mem +case=small",
       "+test=reset_cfg +case=small",
-      "+test=reset_both +case=small",
+      "+test=reset_both +case=small +then=scan_mode",
       "+test=backpressure +case=workload",
       "+test=stalls +case=random",
       "+test=narrow",

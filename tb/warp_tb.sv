@@ -10,24 +10,36 @@ module warp_tb;
     // Clocks and resets
     // =========================================================================
 
-    real period_ns     = 7.326;
-    real cfg_period_ns = 25.0;
+    real period_ns      = 7.326;
+    real cfg_period_ns  = 25.0;
+    real scan_period_ns = 40.0;
 
     reg clk_mem   = 1'b0;
     reg clk_cfg   = 1'b0;
+    reg clk_scan  = 1'b0;
     reg rst_mem_n = 1'b1;
     reg rst_cfg_n = 1'b1;
+    reg scan_mode = 1'b0;
+
+    // clk_mem and clk_cfg park low while clocks_stopped is set
+    bit clocks_stopped = 0;
+    bit scan_clock_on  = 0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
-        forever #(period_ns / 2.0) clk_mem = ~clk_mem;
+        forever #(period_ns / 2.0) clk_mem = clocks_stopped ? 1'b0 : ~clk_mem;
     end
 
     // The 3.1 ns offset and the 25 ns period keep clk_cfg drifting against
     // clk_mem, so crossings are seen at many phases.
     initial begin
         #3.1;
-        forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
+        forever #(cfg_period_ns / 2.0) clk_cfg = clocks_stopped ? 1'b0 : ~clk_cfg;
+    end
+
+    initial begin
+        wait (scan_clock_on);
+        forever #(scan_period_ns / 2.0) clk_scan = ~clk_scan;
     end
 
     // =========================================================================
@@ -61,10 +73,10 @@ module warp_tb;
     warp dut (
         .clk_mem        (clk_mem),
         .clk_cfg        (clk_cfg),
-        .clk_scan       (1'b0),
+        .clk_scan       (clk_scan),
         .rst_mem_n      (rst_mem_n),
         .rst_cfg_n      (rst_cfg_n),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_en        (1'b0),
         .scan_in        (8'd0),
         .scan_out       (scan_out),
@@ -1207,6 +1219,226 @@ module warp_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // scan_mode
+    // -------------------------------------------------------------------------
+
+    localparam int SCAN_TIMEOUT_EDGES = 20;
+    localparam int SCAN_READY_EDGES   = 2;
+    localparam int QUIET_EDGES        = 64;
+
+    bit scan_checks_armed   = 0;
+    bit scan_ready_reported = 0;
+    bit prev_scan_rst_mem_n = 0;
+    bit prev_scan_rst_cfg_n = 0;
+    int scan_mem_released   = 0;      // clk_scan edges since rst_mem_n was seen low
+
+    // In scan mode the reset pins act on their domains directly, and the
+    // registered fill_rsp_ready must be high after the first clk_scan edge
+    // that follows the release. A synchronizer left in the path takes two more.
+    always @(posedge clk_scan) begin
+        scan_mem_released = rst_mem_n ? scan_mem_released + 1 : 0;
+        if (!rst_mem_n)
+            scan_ready_reported = 0;
+
+        if (scan_checks_armed) begin
+            if (!rst_cfg_n && !prev_scan_rst_cfg_n && cfg_ack)
+                error("cfg_ack high while rst_cfg_n is low in scan mode");
+            if (!cfg_ack && cfg_rdata != 32'd0)
+                error($sformatf("cfg_rdata 0x%08h while cfg_ack is low in scan mode", cfg_rdata));
+            if (!rst_mem_n && !prev_scan_rst_mem_n && (fill_req_valid || fill_rsp_ready || out_valid))
+                error($sformatf("fill_req_valid %0d, fill_rsp_ready %0d, out_valid %0d while rst_mem_n is low in scan mode",
+                                fill_req_valid, fill_rsp_ready, out_valid));
+            if (rst_mem_n && scan_mem_released >= SCAN_READY_EDGES && !fill_rsp_ready
+                    && !scan_ready_reported) begin
+                error($sformatf("fill_rsp_ready low %0d clk_scan edges after rst_mem_n in scan mode",
+                                scan_mem_released));
+                scan_ready_reported = 1;
+            end
+            if (rst_mem_n && fill_req_valid && scan_mem_released <= QUIET_EDGES)
+                error($sformatf("request valid %0d clk_scan edges after rst_mem_n in scan mode",
+                                scan_mem_released));
+        end
+
+        prev_scan_rst_mem_n = rst_mem_n;
+        prev_scan_rst_cfg_n = rst_cfg_n;
+    end
+
+    // outputs move on the rising clk_scan edge only
+    always @(cfg_ack or cfg_rdata)
+        if (scan_checks_armed && rst_cfg_n && !clk_scan)
+            error($sformatf("cfg_ack %0d, cfg_rdata 0x%08h changed while clk_scan is low", cfg_ack, cfg_rdata));
+
+    always @(fill_req_valid or fill_rsp_ready or out_valid)
+        if (scan_checks_armed && rst_mem_n && !clk_scan)
+            error($sformatf("fill_req_valid %0d, fill_rsp_ready %0d, out_valid %0d changed while clk_scan is low",
+                            fill_req_valid, fill_rsp_ready, out_valid));
+
+    // acknowledge level, seen at the falling clk_scan edge
+    task automatic scan_wait_ack(input bit level, output int edges);
+        edges = 0;
+        do begin
+            @(negedge clk_scan);
+            edges++;
+        end while (cfg_ack != level && edges <= SCAN_TIMEOUT_EDGES);
+    endtask
+
+    task automatic scan_request(input bit write, input bit [7:0] addr, input bit [31:0] wdata);
+        @(negedge clk_scan);
+        cfg_write = write;
+        cfg_addr  = addr;
+        cfg_wdata = wdata;
+        cfg_req   = 1'b1;
+    endtask
+
+    task automatic scan_release(input string access);
+        int edges;
+        cfg_req = 1'b0;
+        scan_wait_ack(1'b0, edges);
+        if (edges != 2)
+            error($sformatf("cfg_ack fell %0d clk_scan edges after cfg_req fell, not 2 (%s)", edges, access));
+    endtask
+
+    task automatic scan_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
+                               output bit [31:0] rdata);
+        string access = $sformatf("%s of 0x%02h", write ? "write" : "read", addr);
+        int    edges;
+
+        rdata = 32'd0;
+        scan_request(write, addr, wdata);
+        scan_wait_ack(1'b1, edges);
+        if (!cfg_ack) begin
+            error($sformatf("no cfg_ack on clk_scan for %s", access));
+            cfg_req = 1'b0;
+            return;
+        end
+        if (edges != 3)
+            error($sformatf("cfg_ack rose %0d clk_scan cycles after cfg_req was sampled, not 2 (%s)",
+                            edges - 1, access));
+        rdata = cfg_rdata;
+        scan_release(access);
+    endtask
+
+    task automatic scan_write_reg(input bit [7:0] addr, input bit [31:0] data);
+        bit [31:0] unused;
+        scan_access(1'b1, addr, data, unused);
+    endtask
+
+    task automatic scan_read_reg(input bit [7:0] addr, output bit [31:0] data);
+        scan_access(1'b0, addr, 32'd0, data);
+    endtask
+
+    task automatic scan_check_reg(input bit [7:0] addr, input bit [31:0] written, input string label);
+        bit [31:0] value;
+        scan_read_reg(addr, value);
+        if (value != read_value(addr, written))
+            error($sformatf("%s: register 0x%02h reads %08h, expected %08h", label, addr, value,
+                            read_value(addr, written)));
+    endtask
+
+    task automatic test_scan_mode();
+        bit [7:0]  rw_list [3] = '{FRAME, MESH_BASE, 8'h24};
+        bit [31:0] written [3];
+        bit [31:0] value;
+        int        edges;
+        int        reads;
+
+        // registers written on clk_cfg
+        foreach (rw_list[i]) begin
+            written[i] = $urandom();
+            cfg_write_reg(rw_list[i], written[i]);
+        end
+
+        // Park clk_mem and clk_cfg low before scan_mode rises, to avoid a
+        // short pulse at a mux output. They stay stopped for the rest of the
+        // run, and a domain whose mux missed clk_scan stops with them.
+        clocks_stopped = 1;
+        #(cfg_period_ns);
+        scan_mode = 1'b1;
+        #(scan_period_ns);
+        scan_clock_on = 1;
+        repeat (2) @(posedge clk_scan);
+        scan_checks_armed = 1;
+
+        // register port on clk_scan
+        scan_check_reg(ID, ID_VALUE, "scan ID");
+        foreach (rw_list[i])
+            scan_check_reg(rw_list[i], written[i], "scan after the switch");
+        for (int pass = 0; pass < 2; pass++)
+            foreach (rw_list[i]) begin
+                written[i] = pass == 0 ? $urandom() : ~written[i];
+                scan_write_reg(rw_list[i], written[i]);
+                scan_check_reg(rw_list[i], written[i], "scan write");
+            end
+
+        // rst_cfg_n cuts an acknowledged read
+        scan_request(1'b0, ID, 32'd0);
+        scan_wait_ack(1'b1, edges);
+        if (!cfg_ack)
+            error("no cfg_ack on clk_scan for the read ahead of rst_cfg_n");
+        rst_cfg_n = 1'b0;
+        repeat (3) @(negedge clk_scan);
+        if (!fill_rsp_ready)
+            error("fill_rsp_ready low during rst_cfg_n in scan mode");
+        rst_cfg_n = 1'b1;
+
+        // read held through the reset, sampled on the first edge after it
+        scan_wait_ack(1'b1, edges);
+        if (edges != 3)
+            error($sformatf("cfg_ack rose on clk_scan edge %0d after rst_cfg_n, not 3", edges));
+        if (cfg_ack && cfg_rdata != ID_VALUE)
+            error($sformatf("ID reads %08h after rst_cfg_n in scan mode", cfg_rdata));
+        scan_release("read held through rst_cfg_n");
+
+        // register port served during rst_mem_n
+        @(negedge clk_scan);
+        rst_mem_n = 1'b0;
+        scan_check_reg(ID, ID_VALUE, "scan ID in rst_mem_n");
+        written[0] = ~written[0];
+        scan_write_reg(rw_list[0], written[0]);
+        scan_check_reg(rw_list[0], written[0], "scan write in rst_mem_n");
+
+        // A START held by rst_mem_n takes effect on the third clk_cfg edge
+        // after the release in func mode. Without the two synchronizer flops
+        // it must be acknowledged on the first clk_scan edge.
+        scan_request(1'b1, CTRL, 32'd1);
+        repeat (4) @(negedge clk_scan);
+        if (cfg_ack)
+            error("START acknowledged while rst_mem_n is low in scan mode");
+        rst_mem_n = 1'b1;
+        scan_wait_ack(1'b1, edges);
+        if (edges != 1)
+            error($sformatf("START acknowledged on clk_scan edge %0d after rst_mem_n, not 1", edges));
+        scan_release("START held through rst_mem_n");
+
+        // shadow copy taken on clk_scan
+        reads = 0;
+        do begin
+            scan_read_reg(CTRL, value);
+            reads++;
+        end while (value[0] && reads < 10);
+        if (value[0])
+            error("CTRL.START still 1 after 10 reads in scan mode");
+        scan_read_reg(STATUS, value);
+        if (!value[0])
+            error($sformatf("STATUS %08h without BUSY after START in scan mode", value));
+
+        // first mesh burst
+        while (!fill_req_valid && scan_mem_released <= QUIET_EDGES + SCAN_TIMEOUT_EDGES)
+            @(negedge clk_scan);
+        if (!fill_req_valid)
+            error($sformatf("no request %0d clk_scan edges after rst_mem_n in scan mode", scan_mem_released));
+        else if (fill_req_addr != (written[1] & register_mask(MESH_BASE)) || fill_req_len != 8'd7)
+            error($sformatf("first request 0x%08h/%0d in scan mode, expected 0x%08h/7", fill_req_addr,
+                            fill_req_len, written[1] & register_mask(MESH_BASE)));
+        else
+            $display("NOTE scan: first mesh request %0d clk_scan edges after rst_mem_n", scan_mem_released);
+
+        // register file kept through both resets
+        foreach (rw_list[i])
+            scan_check_reg(rw_list[i], written[i], "scan after both resets");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Dispatch
     // -------------------------------------------------------------------------
 
@@ -1214,12 +1446,13 @@ module warp_tb;
         case (name)
             "reset_cfg": return 12000.0;
             "reset_mem": return 6000.0;
+            "scan_mode": return 100.0;
             default:     return 2000.0;
         endcase
     endfunction
 
-    task automatic run_test();
-        case (test_name)
+    task automatic run_test(input string name);
+        case (name)
             "workload":     test_workload();
             "regs":         test_regs();
             "reset_mem":    test_reset_mem();
@@ -1232,7 +1465,8 @@ module warp_tb;
             "fill_reset":   test_fill_reset();
             "mesh_race":    test_mesh_race();
             "random":       test_random();
-            default:        error($sformatf("unknown test '%s'", test_name));
+            "scan_mode":    test_scan_mode();
+            default:        error($sformatf("unknown test '%s'", name));
         endcase
     endtask
 
@@ -1241,6 +1475,7 @@ module warp_tb;
     // =========================================================================
 
     string test_name = "";
+    string then_name = "";
     real   watchdog_us = 2000.0;
     bit    test_done   = 0;
 
@@ -1248,6 +1483,7 @@ module warp_tb;
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("then=%s", then_name));
         void'($value$plusargs("case=%s", case_arg));
         void'($value$plusargs("cases=%s", case_dir));
         void'($value$plusargs("seed=%d", seed));
@@ -1270,11 +1506,18 @@ module warp_tb;
         rst_cfg_n = 1'b1;
         wait_mem_cycles(100);
 
+        // A second test may follow the first in the same run
         watchdog_us = watchdog_for(test_name);
+        if (then_name != "")
+            watchdog_us += watchdog_for(then_name);
         $display("NOTE test %s, clk_mem %0.3f ns", test_name, period_ns);
         fork
             begin
-                run_test();
+                run_test(test_name);
+                if (then_name != "") begin
+                    $display("NOTE test %s follows", then_name);
+                    run_test(then_name);
+                end
                 test_done = 1;
             end
         join_none
