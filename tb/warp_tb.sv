@@ -302,29 +302,119 @@ module warp_tb;
     localparam real RESET_NS = 50.0;
 
     longint mem_cycles_since_release = 0;
+    bit     mem_exit_armed           = 0;
 
     always @(posedge clk_mem)
         mem_cycles_since_release <= rst_mem_n ? mem_cycles_since_release + 1 : 0;
 
+    real cfg_rise_time = 0.0;
+
+    always @(posedge clk_cfg)
+        cfg_rise_time = $realtime;
+
+    // A reset that rises within a setup time of an edge exits one edge late,
+    // so every release is placed 0.4 of a period after a clk_mem edge and at
+    // least 3 ns from a rising clk_cfg edge.
+    task automatic wait_release_point();
+        real since_cfg;
+        forever begin
+            @(posedge clk_mem);
+            #(0.4 * period_ns);
+            since_cfg = $realtime - cfg_rise_time;
+            if (since_cfg > 3.0 && since_cfg < cfg_period_ns - 3.0)
+                break;
+        end
+    endtask
+
+    task automatic release_resets(input bit mem, input bit cfg);
+        wait_release_point();
+        if (mem) rst_mem_n = 1'b1;
+        if (cfg) rst_cfg_n = 1'b1;
+        if (mem) mem_exit_armed = 1;
+    endtask
+
     task automatic pulse_mem_reset();
         rst_mem_n = 1'b0;
         #(RESET_NS);
-        rst_mem_n = 1'b1;
+        release_resets(1'b1, 1'b0);
     endtask
 
     task automatic pulse_cfg_reset();
         rst_cfg_n = 1'b0;
         #(RESET_NS);
-        rst_cfg_n = 1'b1;
+        release_resets(1'b0, 1'b1);
     endtask
 
     task automatic pulse_both_resets();
         rst_mem_n = 1'b0;
         rst_cfg_n = 1'b0;
         #(RESET_NS);
-        rst_mem_n = 1'b1;
-        rst_cfg_n = 1'b1;
+        release_resets(1'b1, 1'b1);
     endtask
+
+    // -------------------------------------------------------------------------
+    // rst_mem_n exit
+    // -------------------------------------------------------------------------
+
+    // The video units leave reset on the third clk_mem edge after the
+    // release, so the registered fill_rsp_ready rises on the fourth. The
+    // fill_rsp_valid pin register takes its first sample on that edge, and
+    // 64 quiet samples end no earlier than edge 67.
+    localparam int EXIT_READY_EDGE   = 4;
+    localparam int EXIT_REQUEST_EDGE = EXIT_READY_EDGE + 64;
+
+    bit mem_exit_ready = 0;
+
+    // port trace from the release, for frames started before the drain ends
+    longint exit_first_request = -1;
+    longint exit_first_box     = -1;
+    longint exit_first_beat    = -1;
+    longint exit_signature     = 0;
+    int     exit_events        = 0;
+
+    always @(negedge rst_mem_n) begin
+        mem_exit_armed     = 0;
+        mem_exit_ready     = 0;
+        exit_first_request = -1;
+        exit_first_box     = -1;
+        exit_first_beat    = -1;
+        exit_signature     = 0;
+        exit_events        = 0;
+    end
+
+    // sampled at the falling edge, after the rising edge's updates
+    always @(negedge clk_mem) begin
+        longint edge_number = mem_cycles_since_release;
+
+        if (mem_exit_armed && rst_mem_n) begin
+            if (fill_rsp_ready && !mem_exit_ready && edge_number != EXIT_READY_EDGE)
+                error($sformatf("fill_rsp_ready rose on clk_mem edge %0d after rst_mem_n, not %0d",
+                                edge_number, EXIT_READY_EDGE));
+            if (!fill_rsp_ready && edge_number >= EXIT_READY_EDGE && !mem_exit_ready) begin
+                error($sformatf("fill_rsp_ready still low on clk_mem edge %0d after rst_mem_n",
+                                edge_number));
+                mem_exit_ready = 1;
+            end
+            if (fill_rsp_ready)
+                mem_exit_ready = 1;
+            if (out_valid && edge_number <= EXIT_READY_EDGE)
+                error($sformatf("out_valid on clk_mem edge %0d after rst_mem_n", edge_number));
+            if (fill_req_valid && edge_number < EXIT_REQUEST_EDGE)
+                error($sformatf("request on clk_mem edge %0d after rst_mem_n, before edge %0d",
+                                edge_number, EXIT_REQUEST_EDGE));
+
+            if (fill_req_valid && exit_first_request < 0)
+                exit_first_request = edge_number;
+            if (fill_req_valid && fill_req_len == 8'd9 && exit_first_box < 0)
+                exit_first_box = edge_number;
+            if (out_valid && exit_first_beat < 0)
+                exit_first_beat = edge_number;
+            if ((fill_req_valid && fill_req_ready) || (out_valid && out_ready)) begin
+                exit_events++;
+                exit_signature += edge_number * exit_events;
+            end
+        end
+    end
 
     task automatic wait_mem_cycles(input int cycles);
         repeat (cycles) @(posedge clk_mem);
@@ -723,6 +813,25 @@ module warp_tb;
     // reset_mem
     // -------------------------------------------------------------------------
 
+    longint reference_signature = 0;
+    longint reference_first [3];
+
+    // Every video unit restarts on the same clk_pix and clk_mesh phase, and
+    // the frame waits for the 64 quiet cycles, so a frame started before
+    // those end must repeat the first one's port trace cycle for cycle.
+    task automatic check_exit_trace(input string label, input bit reference);
+        longint first [3] = '{exit_first_request, exit_first_box, exit_first_beat};
+
+        if (reference) begin
+            reference_signature = exit_signature;
+            reference_first     = first;
+        end else if (exit_signature != reference_signature || first != reference_first) begin
+            error($sformatf("%s: port trace after rst_mem_n differs (first request, box, beat on edges %0d, %0d, %0d, expected %0d, %0d, %0d)",
+                            label, first[0], first[1], first[2],
+                            reference_first[0], reference_first[1], reference_first[2]));
+        end
+    endtask
+
     task automatic test_reset_mem();
         bit [31:0] value;
         bit [31:0] status;
@@ -751,24 +860,37 @@ module warp_tb;
             arm_frame();
             start_frame();
             finish_frame($sformatf("reset_mem phase %0d", phase));
+            check_exit_trace($sformatf("reset_mem phase %0d", phase), phase == 0);
         end
 
-        // START written while rst_mem_n is low is held until the exit
+        // START written while rst_mem_n is low is held until the exit and
+        // acknowledged on the third clk_cfg edge after it
         arm_frame();
         fork
             begin
+                int edges = 0;
+
                 rst_mem_n = 1'b0;
                 #(6.0 * RESET_NS);
-                rst_mem_n = 1'b1;
+                if (cfg_ack)
+                    error("START acknowledged while rst_mem_n was low");
+                release_resets(1'b1, 1'b0);
+                do begin
+                    @(posedge clk_cfg);
+                    edges++;
+                    @(negedge clk_cfg);
+                end while (!cfg_ack && edges < 20);
+                if (edges != 3)
+                    error($sformatf("START held through rst_mem_n acknowledged on clk_cfg edge %0d, not 3",
+                                    edges));
             end
             begin
                 #(2.0 * RESET_NS);
                 start_frame();
-                if ($realtime < 6.0 * RESET_NS)
-                    error("START acknowledged while rst_mem_n was low");
             end
         join
         finish_frame("reset_mem START held in reset");
+        check_exit_trace("reset_mem START held in reset", 0);
 
         // A START that has been acknowledged is either pending or running when
         // rst_mem_n falls, and the reset must leave no frame in either case.
@@ -861,6 +983,34 @@ module warp_tb;
                 error($sformatf("ID reads %08h after a read held through rst_cfg_n", value));
             if (edges_after != 5)
                 error($sformatf("cfg_ack rose on clk_cfg edge %0d after rst_cfg_n, not 5", edges_after));
+        end
+
+        // A read raised during rst_cfg_n is sampled on the third clk_cfg
+        // edge after the release and acknowledged two edges later.
+        begin
+            int edges = 0;
+
+            @(negedge clk_cfg);
+            rst_cfg_n = 1'b0;
+            @(negedge clk_cfg);
+            cfg_write = 1'b0;
+            cfg_addr  = ID;
+            cfg_req   = 1'b1;
+            #(RESET_NS);
+            release_resets(1'b0, 1'b1);
+            do begin
+                @(posedge clk_cfg);
+                edges++;
+                @(negedge clk_cfg);
+            end while (!cfg_ack && edges < 20);
+            if (edges != 5)
+                error($sformatf("read raised in rst_cfg_n acknowledged on clk_cfg edge %0d, not 5", edges));
+            if (cfg_ack && cfg_rdata != ID_VALUE)
+                error($sformatf("ID reads %08h after a read raised in rst_cfg_n", cfg_rdata));
+            cfg_req = 1'b0;
+            repeat (2) @(negedge clk_cfg);
+            if (cfg_ack)
+                error("cfg_ack still high two clk_cfg edges after the read raised in rst_cfg_n");
         end
 
         // rst_cfg_n at each ns across a START handshake
@@ -1502,8 +1652,7 @@ module warp_tb;
         sink.checks_armed   = 1;
         cfg_checks_armed    = 1;
         #50;
-        rst_mem_n = 1'b1;
-        rst_cfg_n = 1'b1;
+        release_resets(1'b1, 1'b1);
         wait_mem_cycles(100);
 
         // A second test may follow the first in the same run
