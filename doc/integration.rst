@@ -225,27 +225,31 @@ Ports              Mode    Clock      Input delay          Output delay
 ``fill_*``         func    clk_mem    4.762 ns (65%)       4.762 ns (65%)
 ``out_*``          func    clk_mem    2.930 ns (40%)       2.930 ns (40%)
 ``cfg_*``          func    clk_cfg    11.25 ns (45%)       11.25 ns (45%)
-``scan_in[7:0]``   func    clk_mem    2.930 ns (40%)
+``scan_in[3:0]``   func    clk_cfg    10.0 ns (40%)
+``scan_in[7:4]``   func    clk_mem    2.930 ns (40%)
 ``scan_out[7:0]``  func                                    7.0 ns maximum delay
 ``rst_*``          func               7.0 ns maximum delay
 all but clocks     shift   clk_scan   16.0 ns (40%)        16.0 ns (40%)
 ================== ======= ========== ==================== ====================
 
-``fill_req_ready`` and ``out_ready`` drive the load enables of their port's
-output registers directly (interface specification, Sections 5.1 and 6).
+``fill_req_ready`` drives only the ``fill_req_valid`` flop, and
+``fill_req_valid`` never waits for ``fill_req_ready``. In the same way
+``out_ready`` drives only the ``out_valid`` flop, and ``out_valid`` never
+waits for ``out_ready`` (interface specification, Sections 5.1 and 6).
 The block leaves itself 2.344 ns on the fill port and 4.176 ns on the
 output port for these paths (block specification, Section 11.3), so the
 fabric and the writeback DMA can drive them from logic within their
 budgets. The other fill and output bits are registered at their pins.
 
 The sign-off limits give the scan ports in func mode 40% of the clock that
-their delay names. ``scan_in`` has that share of clk_mem, but ``scan_out``
-has only the 7.0 ns bound, and neither budget has been judged by a sign-off
-run yet (Section 10).
+their delay names. ``scan_in`` has that share of the clock of its chain's
+head, but ``scan_out`` has only the 7.0 ns bound.
 
 The fill port sustains one output pixel per clk_pix cycle only when the
-fabric accepts one request per clk_mem cycle, returns the first beat of a
-request within 64 clk_mem cycles and one beat per cycle after that, and
+fabric accepts one request per clk_mem cycle, returns the first beat of
+each request at most 64 clk_mem cycles after accepting it, or at once after
+the previous request's last beat if that is later, and one beat per cycle
+after that, and
 ``out_ready`` stays high (block specification, Section 2.1).
 
 6. Scan

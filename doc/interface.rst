@@ -81,13 +81,16 @@ listed here with its outcome.
   completed, so the shadow copy always sees one whole register set. Reads
   are not held.
 - A write of 1 to CTRL.START while CTRL.START reads 1 or STATUS.BUSY is 1
-  completes normally and starts nothing.
+  completes normally and starts nothing. STATUS.BUSY here is the value that
+  a read returns, which stays 1 for up to three clk_cfg cycles after the
+  end-of-frame beat.
 - A write of 1 to CTRL.START while ``rst_mem_n`` is low, or during its
-  exit (Section 6), is held with ``cfg_ack`` low until the video side is
+  exit (Section 7.1), is held with ``cfg_ack`` low until the video side is
   out of reset. A START request that is pending when ``rst_mem_n`` falls is
   cancelled, so no frame starts from it.
 - STATUS bits are taken through two-flop synchronizers, so a read returns
-  the video side's state of two to three clk_cfg cycles before.
+  the video side's state of two to three clk_cfg cycles before the rise of
+  ``cfg_ack``.
 
 3. Registers
 ============
@@ -122,7 +125,15 @@ camera's width and height to at least 20. A camera height above 4095 cannot
 be written. Camera frames must be at least 20 x 20 pixels.
 
 CTRL.START reads 1 from the write of 1 until the video side has taken the
-shadow copy and the handshake has returned to idle. STATUS.BUSY is 1 from
+shadow copy and the handshake has returned to idle. A START that starts
+nothing leaves CTRL.START at 0. While clk_mem runs and ``rst_mem_n`` is
+high, a write held behind a START is acknowledged at most eight clk_cfg
+cycles after the rise of the START's ``cfg_ack``. The acknowledge takes two
+clk_cfg edges through its synchronizer to rise and two to fall, or three
+where its first flop resolves late, and the release of the request and the
+held write's own ``cfg_ack`` take one edge each. The clk_mem side of each
+leg, at most three clk_mem cycles (22.0 ns), fits in one clk_cfg cycle. Run
+tm-01 gave six edges at every phase tried. STATUS.BUSY is 1 from
 the shadow copy until the end-of-frame beat is accepted. CLAMP, CAMERA_ERR,
 VERTEX_ERR and FILL_ERR are cleared by the shadow copy, set during a frame
 by the events of Section 4 and kept after the frame until the next START.
@@ -142,6 +153,11 @@ FILL_ERR        ``fill_rsp_last`` on a beat other than the last of its burst, or
                 on the last, or a response beat with no request outstanding
 =============== ================================================================
 
+A response beat with no request outstanding also sets FILL_ERR between
+frames, and the shadow copy clears it. Bursts end on their beat count, so a
+misplaced ``fill_rsp_last`` only sets FILL_ERR, a beat with no request
+outstanding is discarded, and the frame still ends with all its pixels.
+
 5. Fill port
 ============
 
@@ -153,7 +169,8 @@ A request is a burst read of ``fill_req_len + 1`` beats of 64 bits from
 ``fill_req_valid`` and ``fill_req_ready`` are both high. ``fill_req_valid``
 and the request fields are held unchanged until the request is
 transferred, and a request is never sent twice. ``fill_req_ready`` drives
-the load enable of the request registers directly.
+only the ``fill_req_valid`` flop, and ``fill_req_valid`` never waits for
+``fill_req_ready``.
 
 The fabric returns the beats of each request in request order, with
 ``fill_rsp_last`` on the final beat of each burst. The block keeps at most 16
@@ -180,7 +197,8 @@ is empty and no mesh burst is outstanding. Address sums wrap at 2^32.
 The fabric's port belongs to the ``rst_mem_n`` domain and must drop every
 outstanding request when ``rst_mem_n`` falls. The block also protects
 itself against a fabric that does not: after ``rst_mem_n`` is released it
-accepts and discards every response beat, and issues no request, until
+accepts and discards every response beat without setting FILL_ERR, and
+issues no request, until
 ``fill_rsp_valid`` has been low for 64 consecutive clk_mem cycles.
 
 6. Output port
@@ -191,7 +209,8 @@ A pixel is transferred on a clk_mem edge where ``out_valid`` and
 are held unchanged until the transfer. After each transfer ``out_valid`` is
 low for at least one cycle, so the port carries at most one beat per two
 clk_mem cycles, the production rate of one pixel per clk_pix cycle.
-``out_ready`` drives the load enable of the output registers directly.
+``out_ready`` drives only the ``out_valid`` flop, and ``out_valid`` never
+waits for ``out_ready``.
 Pixels leave in block raster order, raster order inside each block.
 ``out_sof`` marks the first pixel of a frame, ``out_eob`` the last pixel of
 each block, and ``out_eof`` the last pixel of the frame.
@@ -200,7 +219,10 @@ each block, and ``out_eof`` the last pixel of the frame.
 =========
 
 Both resets are active low and asserted asynchronously. ``clk_mem`` and
-``clk_cfg`` must run during both resets. The table gives what each reset
+``clk_cfg`` must run during both resets. Outside the resets clk_cfg may stop
+at any time, which only stalls the register port, and clk_mem may stop
+while no frame runs. A START written meanwhile stays pending, and holds
+later writes, until clk_mem runs again. The table gives what each reset
 does when it is asserted alone.
 
 .. list-table::
@@ -222,7 +244,11 @@ While ``rst_cfg_n`` is low, ``cfg_ack`` is low. While ``rst_mem_n`` is low,
 ``fill_req_valid``, ``fill_rsp_ready`` and ``out_valid`` are low. A START
 handshake cut by ``rst_cfg_n`` either has started the frame or not,
 depending on whether the video side had seen the request. Software reads
-STATUS.BUSY after the reset to tell. With both resets asserted together,
+STATUS.BUSY after the reset to tell. This tells only if the read follows
+the START write within the shortest frame time, 11.7 us, because a later
+read sees BUSY 0 whether the frame ran or not. A 1 x 1 frame from a fabric
+that returns each first beat one cycle after the request ends 11.79 us
+after the START's ``cfg_ack`` at 136.5 MHz (run tm-01). With both resets asserted together,
 each clears what it clears alone.
 
 7.1 Length and exit

@@ -50,7 +50,8 @@ setting whose synthesized size comes nearest the 31,000-cell estimate
 ===================
 
 Software writes the frame, mesh and camera registers and the coefficients
-of every camera in use, and then writes 1 to CTRL.START. The register set
+of every camera that the mesh names in either slot, and then writes 1 to
+CTRL.START. The register set
 is copied into a shadow set on clk_mem when the frame starts, so writes
 during a frame take effect at the next frame only. STATUS.BUSY is 1 from
 the copy until the last pixel of the frame has been accepted at the output
@@ -86,8 +87,9 @@ when all of these hold:
 
 - ``out_ready`` is high whenever ``out_valid`` is high;
 - the fabric accepts one request per clk_mem cycle, returns the first beat of
-  each request at most 64 clk_mem cycles after accepting it, and returns one
-  beat per cycle after that;
+  each request at most 64 clk_mem cycles after accepting it, or at once
+  after the previous request's last beat if that is later, and one beat per
+  cycle after that;
 - the frame is at least 2 blocks wide.
 
 A seam block needs 400 beats, so the fill of a block ends at most
@@ -99,7 +101,9 @@ block's box requests can start well after its half is freed. In the
 sustained 1 x 8 run of run fn-07 the fill of block 2 ended 505 cycles after
 its half was freed. That run still reached one pixel per clk_pix cycle, but
 the rate is not guaranteed below 2 blocks wide. A 1280 x 768 frame of 983,040
-pixels then takes 14.4 ms of the 16.7 ms frame time.
+pixels then leaves the output port in 14.4 ms, and its last pixel leaves
+14.65 ms after the START, within the 16.7 ms frame time, because mesh rows
+0 and 1 pass the vertex engine before the first pixel (run tm-01).
 
 The throughput figure is the number of clk_pix cycles from the first to the
 last output beat of a frame, plus one, divided by the number of pixels.
@@ -208,15 +212,17 @@ bit.
    ``Zn = Z << -k``. ``Zn`` lies in ``[2^16, 2^17)``.
 3. ``Xs = X >> k`` and ``Ys = Y >> k`` (arithmetic shifts, or left shifts
    by ``-k``), each then saturated to the signed 32-bit range.
-4. ``R = floor((2^33 - 1) / Zn)``. ``R`` lies in ``(2^16, 2^17)`` and is
+4. ``R = floor((2^33 - 1) / Zn)``. ``R`` lies in ``[2^16, 2^17)`` and is
    computed by a restoring division, one quotient bit per clk_mesh cycle.
 5. ``x = (Xs * R + 2^28) >> 29`` and ``y = (Ys * R + 2^28) >> 29``,
    arithmetic shifts of the signed 49-bit products.
 6. Each of ``x`` and ``y`` is saturated to 0 to 65535 (12.4). A saturation
    sets STATUS.VERTEX_ERR.
 
-The result is within one 1/16 pixel of ``16 * X / Z`` for positions inside
-the range. Both slots of every vertex are transformed, whatever their
+The result is within 1.51/16 pixel of ``16 * X / Z`` for positions inside
+the range. The truncations of ``Zn`` and ``R`` each move it by up to about
+one unit for positions near 4096 pixels, and the rounding of step 5 adds
+half a unit. Both slots of every vertex are transformed, whatever their
 weights, so STATUS.VERTEX_ERR reports a fault in either slot.
 
 The engine has ``WIDTH`` blocks of time, ``WIDTH x 128`` clk_mesh cycles,

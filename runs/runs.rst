@@ -337,3 +337,4 @@ run, and clk_pix in every run but route-05 (-0.579 ns). The records below give t
 - ``route_07.rst``: route-07, the sixth pass, with extraction in a process of its own, and sign-off run so-07.
 - ``route_08.rst``: route-08, the seventh pass, with the clock-pin buffers, the ECO trial and sign-off runs so-08 and so-08b; not signed off.
 - ``route_09.rst``: route-09, the eighth pass, with the load-pin slew rule, and sign-off runs so-09a (stopped) and so-09; signed off, release 1.1.
+- ``timing_01.rst``: tm-01, register port and frame timing in RTL simulation.
