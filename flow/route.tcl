@@ -490,7 +490,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # than their guides. Each round gives the nets over the ratio diodes beside
 # their gates (every other cell locked), removes their wires and routes them
 # again.
-set antenna_rounds 2
+set antenna_rounds 4
 set antenna_margin 20
 set antenna_counts {}
 
