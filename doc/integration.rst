@@ -10,13 +10,13 @@ Ankogel-WARP integration notes
 ========
 
 Ankogel-WARP is one flat hard block, top module ``warp``, on IHP SG13G2. It
-contains about 53,000 standard cells (53,363 after placement repair in run
-place-13) and ten SRAM macros. Eight ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-macros form the tile cache in the northern half, and two
-``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros hold the vertex rows along the
-south edge. The outline is fixed at the one derived from the frozen netlist
-(block specification, Section 11.1), and run route-04 was built on it. The
-table gives the outline and layers of route-04's final database.
+contains about 60,000 standard cells (60,018 in run route-09, the released
+layout, placed with 539 antenna diodes) and ten SRAM macros. Eight
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros form the tile cache in the
+northern half, and two ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros hold the
+vertex rows along the south edge. The outline is fixed at the one derived
+from the frozen netlist (block specification, Section 11.1). The table
+gives the outline and layers of route-09's final database.
 
 ==================== ===================================================
 Item                 Value
@@ -46,41 +46,43 @@ span of its pins. The pin placer assigns positions by wire length, so the
 bits of a bus do not run in order and are interleaved with other ports of
 the same edge. Exact positions are in the hand-off views (Section 9), and
 the ports are defined in the interface specification, Section 1. The table
-gives the pins of route-04's database by edge.
+gives the pins of route-09's abstract by edge, as ``flow/pin_table.py``
+prints them from ``handoff/warp.lef``.
 
-====== ========================== ===== ===== ======== ====================
-Edge   Port                       Dir   Width Layer    Position (um)
-====== ========================== ===== ===== ======== ====================
-north  ``fill_req_valid``         out   1     Metal2   968.16
-north  ``fill_req_ready``         in    1     Metal2   971.04
-north  ``fill_req_addr[31:0]``    out   32    Metal2   914.30 to 986.50
-north  ``fill_req_len[7:0]``      out   8     Metal2   938.30 to 985.54
-north  ``fill_rsp_valid``         in    1     Metal4   986.40
-north  ``fill_rsp_ready``         out   1     Metal4   985.44
-north  ``fill_rsp_data[63:0]``    in    64    Metal2   886.46 to 978.82
-north  ``fill_rsp_last``          in    1     Metal4   984.48
-east   ``out_valid``              out   1     Metal3   639.66
-east   ``out_ready``              in    1     Metal3   642.18
-east   ``out_pixel[29:0]``        out   30    Metal3   632.84 to 797.68
-east   ``out_sof``                out   1     Metal3   625.38
-east   ``out_eob``                out   1     Metal3   660.66
-east   ``out_eof``                out   1     Metal3   646.38
-west   ``clk_mem``                in    1     Metal3   487.62
-west   ``clk_cfg``                in    1     Metal3   488.46
-west   ``clk_scan``               in    1     Metal3   485.94
-west   ``rst_mem_n``              in    1     Metal3   477.54
-west   ``rst_cfg_n``              in    1     Metal3   490.14
-west   ``cfg_req``                in    1     Metal3   465.78
-west   ``cfg_write``              in    1     Metal3   458.22
-west   ``cfg_addr[7:0]``          in    8     Metal3   450.56 to 500.32
-west   ``cfg_wdata[31:0]``        in    32    Metal3   353.96 to 898.48
-west   ``cfg_ack``                out   1     Metal3   457.38
-west   ``cfg_rdata[31:0]``        out   32    Metal3   508.52 to 896.80
-west   ``scan_mode``              in    1     Metal3   485.10
-west   ``scan_en``                in    1     Metal3   1240.26
-west   ``scan_in[7:0]``           in    8     Metal3   1319.12 to 1325.20
-west   ``scan_out[7:0]``          out   8     Metal3   311.12 to 317.20
-====== ========================== ===== ===== ======== ====================
+===== ============================ === ===== ====== ==================
+Edge  Port                         Dir Width Layer  Position (um)
+===== ============================ === ===== ====== ==================
+north ``fill_req_valid``           out 1     Metal2 986.40
+north ``fill_req_ready``           in  1     Metal2 984.48
+north ``fill_req_addr[31:0]``      out 32    Metal2 901.92 to 980.64
+north ``fill_req_len[7:0]``        out 8     Metal2 949.92 to 982.56
+north ``fill_rsp_valid``           in  1     Metal4 986.40
+north ``fill_rsp_ready``           out 1     Metal4 985.44
+north ``fill_rsp_data[63:10,8:0]`` in  63    Metal2 886.56 to 985.44
+north ``fill_rsp_data[9]``         in  1     Metal4 886.56
+north ``fill_rsp_last``            in  1     Metal4 984.48
+east  ``out_valid``                out 1     Metal3 673.26
+east  ``out_ready``                in  1     Metal3 674.94
+east  ``out_pixel[29:0]``          out 30    Metal3 646.38 to 821.10
+east  ``out_sof``                  out 1     Metal3 653.94
+east  ``out_eob``                  out 1     Metal3 652.26
+east  ``out_eof``                  out 1     Metal3 679.98
+west  ``clk_mem``                  in  1     Metal3 633.78
+west  ``clk_cfg``                  in  1     Metal3 632.94
+west  ``clk_scan``                 in  1     Metal3 634.62
+west  ``rst_mem_n``                in  1     Metal3 632.10
+west  ``rst_cfg_n``                in  1     Metal3 625.38
+west  ``cfg_req``                  in  1     Metal3 690.90
+west  ``cfg_write``                in  1     Metal3 636.30
+west  ``cfg_addr[7:0]``            in  8     Metal3 551.46 to 592.62
+west  ``cfg_wdata[31:0]``          in  32    Metal3 366.66 to 882.42
+west  ``cfg_ack``                  out 1     Metal3 646.38
+west  ``cfg_rdata[31:0]``          out 32    Metal3 513.66 to 887.46
+west  ``scan_mode``                in  1     Metal3 631.26
+west  ``scan_en``                  in  1     Metal3 1248.66
+west  ``scan_in[7:0]``             in  8     Metal3 1319.22 to 1325.10
+west  ``scan_out[7:0]``            out 8     Metal3 307.86 to 313.74
+===== ============================ === ===== ====== ==================
 
 The fill port lies above the spine between the two cache columns, because
 no signal layer crosses a cache macro from north to south. Note that
