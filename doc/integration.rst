@@ -504,8 +504,14 @@ for frames at least two blocks wide. The 1 x 8 frame reached it in run
 fn-07, with a seam fill of 505 cycles against the 478-cycle budget.
 
 Some conditions were not checked. Capture in scan mode (``scan_mode`` at 1
-with ``scan_en`` at 0) is not one of the two timed modes, and the scan
-shift simulation covers shifting only. so-09 compared the netlists for
+with ``scan_en`` at 0) is not one of the two timed modes, the testbench's
+scan capture run checks its function only, and the scan shift simulation
+covers shifting only. No mutant is drawn in ``warp_clocks``: the sign-off
+configuration keeps the whole module out of the draw for its two divider
+flops, and with them the release flop ``domain_release`` and the release
+of the three ratio domains, the scan-mode reset bypass
+(``divider_flop_rst_n``, ``domain_rst_n``) and the slot-phase flops
+``mem_slot_q`` and ``pix_slot_q``. so-09 compared the netlists for
 equivalence with ``scan_en`` at 0 only, checked no metal density, and
 treated the SRAM macros as black boxes in DRC and LVS, as every sign-off
 run since so-04 did. The IR drop is static only.

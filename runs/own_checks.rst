@@ -20,6 +20,13 @@ input, to show that it can fail. The table gives the results.
      - ``make formal``
      - PASS (abc pdr), 3 covers reached
      - clk_mesh toggling where clk_pix falls: FAIL at ``clocks_props.sv:69``, step 7
+   * - mutant 97 equivalence proof
+     - ``make formal`` (``formal/fetch_mutant.py``)
+     - 90 register pairs, ``calc_origin`` free where ``calc_load`` is 1 in both copies:
+       FETCH MUTANT EQUIVALENT, k-induction in 11 s
+     - ``calc_origin <= 1'b1`` in every active step (line 203): base case FAIL,
+       ``FETCH MUTANT NOT PROVEN (sby status 2)``, exit 1; mutant 97 with ``calc_origin`` held
+       equal too: induction FAIL, NOT PROVEN
    * - four-state reset check
      - ``make xcheck``
      - 417 cycles, 0 unknown, PASS

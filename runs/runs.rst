@@ -319,6 +319,36 @@ Area is the placed standard-cell area.
      - 0
      - 889,642
      - route-08's flow to global route and clock-pin stage; a buffer at each load pin over its own slew limit inside the routing session (1 SRAM address pin); Liberty timing groups sorted (so-09a stopped on the rebuilt check); full sign-off so-09: SIGNOFF PASS, the project's clock report 0 misses at both corners (clk_mem insertion 2.866 ns); release run rel-1.1: SIGNOFF PASS with the release bars
+   * - place-15
+     - placement
+     - divider flops in their own module
+     - +0.014
+     - 0.000
+     -
+     -
+     -
+     - 887,443
+     - the RTL that lets mutants into warp_clocks; netlist mapped anew by ABC
+   * - route-10a
+     - detailed route
+     - divider flops in their own module
+     - +0.054 (flow)
+     - 0.000
+     - +0.016 fast (flow)
+     - 0
+     - 0
+     - 887,443
+     - 2 nets over the antenna ratio after the stage's two rounds; not used
+   * - route-10
+     - detailed route
+     - divider flops in their own module
+     - +0.054 (flow)
+     - 0.000
+     - +0.016 fast (flow)
+     - 0
+     - 0
+     - 887,443
+     - four antenna rounds (113, 14, 2, 0); clock report: clk_mem and clk_mesh insertion 3.023 and 3.032 ns against 3.0 ns; not released, see route_10.rst
 
 The WNS and TNS figures are clk_mem's. clk_mesh and clk_cfg met in every
 run, and clk_pix in every run but route-05 (-0.579 ns). The records below give the causes and fixes.
@@ -337,4 +367,5 @@ run, and clk_pix in every run but route-05 (-0.579 ns). The records below give t
 - ``route_07.rst``: route-07, the sixth pass, with extraction in a process of its own, and sign-off run so-07.
 - ``route_08.rst``: route-08, the seventh pass, with the clock-pin buffers, the ECO trial and sign-off runs so-08 and so-08b; not signed off.
 - ``route_09.rst``: route-09, the eighth pass, with the load-pin slew rule, and sign-off runs so-09a (stopped) and so-09; signed off, release 1.1.
+- ``route_10.rst``: place-15, route-10a and route-10, the ninth pass, on the RTL with the divider flops in their own module; not released.
 - ``timing_01.rst``: tm-01, register port and frame timing in RTL simulation.

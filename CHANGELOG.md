@@ -1,5 +1,26 @@
 # Changelog
 
+## Unreleased
+
+Changes since release 1.1. The RTL and the layout are those of release 1.1.
+
+- Documents: the corrections and closed points of the specification, the
+  interface and the integration notes (transform bound, register port
+  timing, fill errors, clocks outside the resets, the STATUS read after a
+  cut START, frame times, the fabric condition), with run tm-01's
+  simulation figures; the integration notes' outline and pin table from
+  route-09.
+- Testbench: a scan capture run and exact reset exit times at the ports
+  (run fn-10: 17 of 17).
+- Mutants: survivor 97 is proved equivalent (`make formal`). No mutant is
+  drawn in `warp_clocks`, which the README and the integration notes
+  (Section 10) list.
+- Flow: the tree stage runs on the machine's OpenROAD 26Q2 build, which
+  stopped it with ODB-0359; the routing stage allows four antenna rounds.
+- Route-10, on an RTL with the divider flops in a module of their own,
+  missed the 3.0 ns insertion of clk_mem and clk_mesh by 23 and 32 ps and
+  was not released (`runs/route_10.rst`).
+
 ## 1.1 (2026-12-25)
 
 Second release of the warp block, from route-09. Every timing, clock and

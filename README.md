@@ -29,7 +29,13 @@ crossing and clock-tree report at both corners with so-09's parasitics
 (0 misses). The release run rel-1.1 (`make signoff SIGNOFF_FLAGS=--release`,
 same flow and layout) gave SIGNOFF PASS with the release bars, 31 checks
 passed, and found so-09's recorded figures again: this is **release 1.1**
-(`CHANGELOG.md`, tag `v1.1`).
+(`CHANGELOG.md`, commit d20a7ee).
+
+The testbench has grown since so-09 by a scan capture run and exact reset
+exit checks. On the RTL it passed in run fn-10 (`make function`), and
+gate-level simulation of the new runs passed on the synthesized and routed
+netlists of route-10a (`runs/route_10.rst`), but was not run on route-09's,
+which this machine does not hold.
 
 `signoff/pending` is empty. Figures marked "est." rest on estimated
 wires; the others come from so-09, from the project's clock report with
@@ -59,8 +65,8 @@ time the layout as sign-off does (`make reports`).
 | Static IR drop | 2.5% per rail | 0.30% VDD, 0.20% VSS, static, at 32.6 mW | so-09 |
 | Power, typical corner, workload activity | not specified | 32.6 mW, of it 17.9 mW in the clock network | so-09 |
 | Size | about 31,000 cells (estimate) | 49,587 cells synthesized, 53,996 after placement repair (place-14), 60,018 routed with 539 antenna diodes | so-09, place-14 |
-| Line and branch coverage | 90% | 99.79% lines, 98.15% branches | so-09 coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 100% and 95% (one survivor, equivalent by reasoning) | so-09 mutants |
+| Line and branch coverage | 90% | 99.79% lines, 98.56% branches (so-09: 98.15%) | fn-10 coverage |
+| Mutants caught | 26 of 30, 14 of 20 control | 100% and 95% (one survivor, number 97, proved equivalent by `make formal`); no mutant is drawn in `warp_clocks` | so-09 and fn-10 mutants |
 | Gate-level simulation | every run from three random starts and all ones | passed on route-09's netlists | so-09 |
 | Sample latency | 7 clk_mem cycles | 6 | specification Section 8 |
 
@@ -77,7 +83,7 @@ Closed: the specification and interface, the review table
 (`doc/design_review.rst`), the bit-exact reference model and its cases, the
 RTL (frozen, two changes after the freeze with their reasons), the
 testbench (twelve runs, with a fill-margin check against the 478-cycle
-budget), coverage in CI, the constraints of both modes, the flow to GDS
+budget, a scan capture run and exact reset exit times), coverage in CI, the constraints of both modes, the flow to GDS
 with scan chains, clock trees planned per segment with leaf buffers behind
 the clock gates and a strong buffer at the clk_mem and clk_scan pins,
 repair at global route and both corners, timing, slew, hold and antenna
@@ -89,7 +95,20 @@ clock-pin slew, power and IR drop, and the hand-off views, which sign-off
 rebuilds and compares (`[[rebuilt]]`).
 
 Open: nothing in `signoff/pending`. No limit in the locked file misstates
-the requirements. Known weaknesses: the clock-pin buffers are put in by a
+the requirements. The mutant figures say nothing of `warp_clocks`: the
+sign-off configuration keeps the whole module out of the draw for its two
+divider flops, and so also the release flop `domain_release` and the
+release of the three ratio domains, the scan-mode reset bypass
+(`divider_flop_rst_n`, `domain_rst_n`) and the slot-phase flops
+`mem_slot_q` and `pix_slot_q`. Route-10 (`runs/route_10.rst`) routed an
+RTL with the divider flops in a module of their own, so that only they
+were kept out; sign-off run so-10 on it is described there, and its
+clock trees missed the 3.0 ns insertion of clk_mem and clk_mesh by 23 and
+32 ps in the project's clock report, so it was not released. That pass
+also ran on an OpenROAD build that stopped the released flow's tree
+stage (ODB-0359, fixed in `flow/cts.tcl`); the flow was not run again on
+the released RTL with this build, so whether it gives route-09's layout
+here is not known. Known weaknesses: the clock-pin buffers are put in by a
 stage after global route rather than by the clock-tree stage
 (`runs/route_08.rst`, Section 6); a detailed route in a new OpenROAD
 session left 57 clock nets open in route-08 while its router counted 0
@@ -98,7 +117,7 @@ own electrical report counts antenna diodes as fanout (sign-off does
 not); the conditions that were not checked are listed in
 `doc/integration.rst`, Section 10.
 
-Earlier releases: release 1.0 (tag `v1.0`, route-07, so-07 and rel-1.0)
+Earlier releases: release 1.0 (commit a5a7f1c, route-07, so-07 and rel-1.0)
 missed clk_mem's insertion by 0.019 ns in the project's clock report. Pass
 route-08 (`runs/route_08.rst`) brought the clock-pin buffers and was not
 signed off: one SRAM address input stayed 9 ps over its slew limit, and an
@@ -122,7 +141,7 @@ The test command is `.ci/run`, which runs `make ci`:
 | Target | What it does |
 |---|---|
 | `make model` | reference model against every case, unit checks, interpolation check (R8) |
-| `make formal` | divider phase and reset release proof (R2) |
+| `make formal` | divider phase and reset release proof (R2), and the proof that mutant 97 is equivalent, with a copy that must fail |
 | `make xcheck` | four-state reset simulation of the control outputs (Icarus) |
 | `make function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, macros and pins, scan flops, grid, placement |
@@ -163,7 +182,7 @@ a routed DEF and the typical SPEF of its sign-off run.
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model and the case generator |
 | `tests/` | generated cases and the four-state reset check |
-| `formal/` | the divider proof |
+| `formal/` | the divider proof and the mutant proof |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script per flow stage and the floorplan check |
 | `signoff/` | the locked limits and the sign-off configuration |
