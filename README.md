@@ -114,7 +114,9 @@ stage after global route rather than by the clock-tree stage
 session left 57 clock nets open in route-08 while its router counted 0
 markers, which was not traced, and the flow has no such step; the flow's
 own electrical report counts antenna diodes as fanout (sign-off does
-not); the conditions that were not checked are listed in
+not); mutant draws with six other seeds each met the bars but left 28
+survivors outside `warp_clocks` that no bench run catches
+(`runs/route_10.rst`, Section 4); the conditions that were not checked are listed in
 `doc/integration.rst`, Section 10.
 
 Earlier releases: release 1.0 (commit a5a7f1c, route-07, so-07 and rel-1.0)
