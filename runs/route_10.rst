@@ -160,3 +160,33 @@ same six draws left 28 survivors outside ``warp_clocks`` (in
 ``warp_interp``, ``warp_vertex``, ``warp_fetch``, ``warp_blend`` and
 ``warp_filter``), each draw within the bars; they have no better test
 yet.
+
+5. Sign-off run so-10
+=====================
+
+so-10: ``make signoff SIGNOFF_FLAGS=--record`` on route-10 (15:47 to 17:02)
+    The ``signoff`` command gave SIGNOFF PASS, 30 checks passed (frozen,
+    levels, faults and record not applicable), on that RTL and its
+    configuration. Scan shift simulation (15,920 bits on 8 chains), the
+    four-state reset check and ``make formal`` passed. The clock report
+    with so-10's parasitics repeated the flow's figures: 2 misses at slow
+    (clk_mem 3.023 ns, clk_mesh 3.032 ns), 0 at fast, so the target
+    failed. The figures it recorded were not kept, and
+    ``runs/signoff.csv`` holds so-09's.
+
+    ============================== ==================================================
+    Check                          so-10
+    ============================== ==================================================
+    setup, slow                    +0.072 ns (``fill_rsp_data[41]`` to
+                                   ``fetch.response_data[41]``)
+    hold func slow / typ / fast    +0.214 / +0.091 / +0.016 ns
+    hold shift fast                +0.016 ns
+    clock-pin slew, typical        113.1 ps, 0 of 7,657 pins over
+    electrical                     0 pins over; largest load 281.3 of 300 fF
+    routing                        0 of 60,650 nets open, 0 violations, 0 shorts
+    DRC, LVS                       0 results of 862 rules; LVS passed, the SRAMs as
+                                   black boxes
+    power, typical                 33.83 mW
+    IR drop, static                0.31% VDD, 0.19% VSS
+    ============================== ==================================================
+

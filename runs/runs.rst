@@ -342,13 +342,13 @@ Area is the placed standard-cell area.
    * - route-10
      - detailed route
      - divider flops in their own module
-     - +0.054 (flow)
+     - +0.072
      - 0.000
-     - +0.016 fast (flow)
+     - +0.016 fast, +0.016 shift
      - 0
      - 0
      - 887,443
-     - four antenna rounds (113, 14, 2, 0); clock report: clk_mem and clk_mesh insertion 3.023 and 3.032 ns against 3.0 ns; not released, see route_10.rst
+     - four antenna rounds (113, 14, 2, 0); so-10: SIGNOFF PASS, but the project's clock report has clk_mem and clk_mesh insertion 3.023 and 3.032 ns against 3.0 ns; not released
 
 The WNS and TNS figures are clk_mem's. clk_mesh and clk_cfg met in every
 run, and clk_pix in every run but route-05 (-0.579 ns). The records below give the causes and fixes.

@@ -102,9 +102,9 @@ release of the three ratio domains, the scan-mode reset bypass
 (`divider_flop_rst_n`, `domain_rst_n`) and the slot-phase flops
 `mem_slot_q` and `pix_slot_q`. Route-10 (`runs/route_10.rst`) routed an
 RTL with the divider flops in a module of their own, so that only they
-were kept out; sign-off run so-10 on it is described there, and its
-clock trees missed the 3.0 ns insertion of clk_mem and clk_mesh by 23 and
-32 ps in the project's clock report, so it was not released. That pass
+were kept out. Sign-off run so-10 on it gave SIGNOFF PASS, but its clock
+trees missed the 3.0 ns insertion of clk_mem and clk_mesh by 23 and 32 ps
+in the project's clock report, so it was not released. That pass
 also ran on an OpenROAD build that stopped the released flow's tree
 stage (ODB-0359, fixed in `flow/cts.tcl`); the flow was not run again on
 the released RTL with this build, so whether it gives route-09's layout
