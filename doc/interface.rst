@@ -245,11 +245,13 @@ While ``rst_cfg_n`` is low, ``cfg_ack`` is low. While ``rst_mem_n`` is low,
 handshake cut by ``rst_cfg_n`` either has started the frame or not,
 depending on whether the video side had seen the request. Software reads
 STATUS.BUSY after the reset to tell. This tells only if the read follows
-the START write within the shortest frame time, 11.7 us, because a later
-read sees BUSY 0 whether the frame ran or not. A 1 x 1 frame from a fabric
+the START write within the shortest frame time, 11.0 us for every setting
+of ``VERTEX_MULTIPLIERS``, because a later read sees BUSY 0 whether the
+frame ran or not. With one vertex multiplier, a 1 x 1 frame from a fabric
 that returns each first beat one cycle after the request ends 11.79 us
-after the START's ``cfg_ack`` at 136.5 MHz (run tm-01). With both resets asserted together,
-each clears what it clears alone.
+after the START's ``cfg_ack`` at 136.5 MHz (run tm-01); with three, which
+give the shortest frame, it ends 11.08 us after it (run tm-02). With both
+resets asserted together, each clears what it clears alone.
 
 7.1 Length and exit
 -------------------

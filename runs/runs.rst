@@ -369,3 +369,4 @@ run, and clk_pix in every run but route-05 (-0.579 ns). The records below give t
 - ``route_09.rst``: route-09, the eighth pass, with the load-pin slew rule, and sign-off runs so-09a (stopped) and so-09; signed off, release 1.1.
 - ``route_10.rst``: place-15, route-10a and route-10, the ninth pass, on the RTL with the divider flops in their own module; not released.
 - ``timing_01.rst``: tm-01, register port and frame timing in RTL simulation.
+- ``timing_02.rst``: tm-02, the shortest frame for each setting of ``VERTEX_MULTIPLIERS``.
